@@ -1,0 +1,51 @@
+kind = "block"
+kit = "asap7"
+cells = 1000
+
+[limits]
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# CLOCKS
+[[timing.clock]]
+name = ["core_clk*"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["apb_clk*"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# PORTS
+[[timing.port]]
+name = ["stream_*", "chain_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [-0.06, 0.35]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
