@@ -1,0 +1,161 @@
+Markethill-FXC design review
+============================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each working concrete cases through it. A second reading of the plan against
+the requirements found DR-14 to DR-19. The table keeps each finding that held,
+with the fix now in *Markethill-FXC plan* or *Markethill-FXC interface* and the
+test or run that covers it. Bench runs are named by their ``+test=`` argument
+(``fxc_tb`` unless ``fxc_pair_tb`` is named).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Stream valid flops gated on valid: after a burst, beat 15 repeats on
+       every idle cycle, and valid stays unknown through reset.
+     - high
+     - Valid flops ungated with a synchronous reset; only header and data
+       gated. Gated registers with a reset are enabled on (enable or reset).
+     - ``boundaries`` (valid falls exactly 3 cycles after the last beat);
+       every run checks pass-through each cycle; four-state simulation
+   * - DR-2
+     - Scaler clip at offset -1, exponent 15, mantissas (1, 0) gave (31, 31)
+       instead of (2, 0).
+     - high
+     - Shift each mantissa left by the excess and saturate each component on
+       its own.
+     - ``numerics``; ``tests/cases/scaler``; model unit tests
+   * - DR-3
+     - Arithmetic right shift rounds toward minus infinity, so small noise
+       gets a DC bias.
+     - medium
+     - Truncate toward zero.
+     - ``numerics`` (offsets -16 and +15, every deficit 1 to 6)
+   * - DR-4
+     - Ingest looked only at owned bursts, so copies that own no boundary
+       burst never swapped.
+     - high
+     - Beat 0 of every burst is read; the boundary acts in stream order
+       whoever owns the burst.
+     - ``malformed`` (boundary on a burst the copy does not own)
+   * - DR-5
+     - A constant input at exponent 12 needs exponent 16 after the FFT.
+     - medium
+     - Fixed output scale of 1/4 and saturation above exponent 15.
+     - ``numerics`` (tone at input exponents 0, 12 and 15)
+   * - DR-6
+     - Banks hold undefined sums after reset.
+     - high
+     - Both sets of every bank cleared in parallel after core reset and soft
+       clear (256 cycles); owned bursts meanwhile dropped and counted.
+     - ``soft_clear``; ``workload`` from reset; ``boundaries``
+   * - DR-7
+     - A short integration reaches the next boundary with about 3,250 sums
+       still unread.
+     - high
+     - Integrations last at least 6,000 cycles; an early boundary sets a
+       sticky bit and owned bursts are dropped until the swap.
+     - ``backpressure`` (boundary while the drain is held, two short
+       integrations)
+   * - DR-8
+     - A core reset of one copy breaks its row.
+     - medium
+     - ``core_rst_n`` is one net per row; a copy is cleared alone by the soft
+       clear, which keeps the pass-through running.
+     - ``fxc_pair_tb`` ``soft_clear_pair``
+   * - DR-9
+     - An offset write at beat 8 scales one burst two ways; a zoom select
+       change mixes two channels in one integration.
+     - medium
+     - Shadow registers copied at a boundary; per-burst latching at beat 0.
+     - ``config``
+   * - DR-10
+     - A hand-placed clock trunk leaves gated branches unbalanced; one ICGx1
+       cannot drive a 145-bit register.
+     - high
+     - Tree builder from the SW pin, M5 wire estimate, non-default rule on
+       upper levels, gates placed with their registers, SRAM clock pins on the
+       register tree, scripted port-register window correction.
+     - first clock-tree run (not built yet)
+   * - DR-11
+     - Abutted hold budget at -0.03 ns output -min fails by 1.5 ps at FF.
+     - medium
+     - Output -min of -0.06 ns in the locked limits.
+     - ``fxc_pair`` hold at FF on the views; flat timing script (not built
+       yet)
+   * - DR-12
+     - Inter-clock uncertainty replaces the ordinary uncertainty in OpenSTA.
+     - medium
+     - 60 ps setup and 40 ps hold if that model is used.
+     - ``fxc_pair`` boundary path report (not built yet)
+   * - DR-13
+     - The bank row's 2.8 W/mm2 makes the grid read 2.3% against a 1.2% share.
+     - medium
+     - Strap and bump pitches derived from the 2.8 W/mm2 peak.
+     - ``signoff ir`` at both levels (not built yet)
+   * - DR-14
+     - The zoomed channels of all four copies end an integration back to back
+       (cycles -64 to -1); the first copy could swap only at cycle 256, so the
+       last of 5,760 beats left after about 6,016 cycles.
+     - high
+     - The FFT runs beside the lanes on captured beats, and the drain starts
+       at the boundary on words that no pending burst can update, using bank
+       cycles left over. The chain idles only while every copy's banks are in
+       zoom slots: about 5,928 cycles in that case.
+     - ``workload`` with the zoomed burst last before the boundary
+       (``drain_cycles``); the four-copy case by the count in the plan only
+   * - DR-15
+     - A boundary in the middle of a 24-write table update activates a
+       half-written table.
+     - high
+     - ``CTRL.commit``: shadows are copied only at a swap with commit set, or
+       by a soft clear.
+     - ``config``
+   * - DR-16
+     - Boundaries queued during a chain stall spoil about 25 later
+       integrations.
+     - high
+     - At most one pending swap; a further boundary merges with it, and the
+       integration between them sends no results.
+     - ``boundaries``; ``backpressure``
+   * - DR-17
+     - A 48-burst throughput measurement passes a scheduler that takes 97
+       cycles a burst, since the spare raw buffer hides it.
+     - medium
+     - ``burst_cycles`` and ``zoom_burst_cycles`` are measured over 400
+       consecutive bursts each.
+     - ``coarse_rate``; ``zoom_rate``
+   * - DR-18
+     - A drain figure that ends at the copy's own last result passes a chain
+       running at half rate.
+     - medium
+     - ``drain_cycles`` ends at the last of all 5,760 beats at ``chain_out``
+       and checks that all arrived.
+     - ``workload``
+   * - DR-19
+     - A soft clear resets one copy's parity, so its tags disagree with its
+       row's.
+     - medium
+     - Parity counted beside the stream pipeline, reset only by
+       ``core_rst_n``.
+     - ``boundaries``; ``fxc_pair_tb`` ``soft_clear_pair``
+
+Thin margins
+------------
+
+- With the FFT beside the lanes, a zoomed burst holds the lanes for 204 of its
+  304 cycles, so the zoom budget is no longer thin. The FFT itself has 100
+  cycles after the burst's last beat is written and the schedule uses 85.
+- The row's worst drain (DR-14) leaves 72 cycles of the 6,000.
+- The longest clock route is about 350 um, about 330 ps of insertion against
+  the 350 ps cap, so it is checked at the first clock tree.

@@ -1,0 +1,16 @@
+include = "signoff/fxc.limits.toml"
+design = "designs/fxc.json"
+
+[files]
+synth = "build/flow/fxc/results/asap7/fxc/base/1_synth.v"
+odb = "build/flow/fxc/results/asap7/fxc/base/6_final.odb"
+gds = "build/flow/fxc/results/asap7/fxc/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
