@@ -1,0 +1,16 @@
+include = "signoff/fxc_pair.limits.toml"
+design = "designs/fxc_pair.json"
+
+[files]
+synth = "build/flow/fxc_pair/results/asap7/fxc_pair/base/1_synth.v"
+odb = "build/flow/fxc_pair/results/asap7/fxc_pair/base/6_final.odb"
+gds = "build/flow/fxc_pair/results/asap7/fxc_pair/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
