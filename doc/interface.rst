@@ -98,8 +98,8 @@ holds two beats.
 
 Upstream beats pass unchanged and in order. Through an idle copy with
 ``chain_out_ready`` high they take 3 cycles. When upstream beats and own
-results are both waiting, the arbiter alternates between them; after reset it
-serves upstream first.
+results are both waiting, the side that was served last waits: every grant
+passes the priority to the other side, and after reset upstream comes first.
 
 Own results carry this tag:
 

@@ -85,7 +85,7 @@ module fxc_chain_pipe (
   assign up_valid = west_count != 2'd0;
 
   // ARBITER
-  // Contention alternates between upstream and own results, upstream first after reset.
+  // The side served last waits behind the other at the next contention, upstream first after reset.
   assign grant_own = own_valid && (!up_valid || own_first);
   assign grant_up = up_valid && (!own_valid || !own_first);
   assign arbiter_load = !arbiter_valid || !skid_valid;
@@ -96,7 +96,7 @@ module fxc_chain_pipe (
       own_first <= 1'b0;
       arbiter_valid <= 1'b0;
     end else begin
-      if (up_valid && own_valid && arbiter_load) own_first <= grant_up;
+      if (arbiter_load && (up_valid || own_valid)) own_first <= grant_up;
       if (arbiter_load) arbiter_valid <= up_valid || own_valid;
     end
   end
