@@ -134,3 +134,22 @@ def test_aborted_burst_leaves_no_trace():
     assert copy.drops == 1 and copy.burst is None
     copy.beat(m.header(50, 0, boundary=True), 0, consecutive=False)
     assert all(data == 0 for _, data in copy.results)
+
+
+@pytest.mark.parametrize("zoom", [22, 23])
+def test_shared_channel_goes_to_lower_entry(zoom):
+    copy = m.Copy()
+    copy.clear_done()
+    copy.write(m.REG_TABLE + 4 * 22, m.encode_entry(70, 0))
+    copy.write(m.REG_TABLE + 4 * 23, m.encode_entry(70, 0))
+    copy.write(m.REG_ZOOM, 0x100 | zoom)
+    copy.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_SOFT_CLEAR)
+    copy.clear_done()
+    data = m.pack(np.full(8, 1), np.full(8, 1), np.zeros(8, dtype=np.int64))
+    for k in range(16):
+        copy.beat(m.header(70, k), data, consecutive=k > 0)
+    copy.beat(m.header(71, 0, boundary=True), 0, consecutive=False)
+    autos = {tag & 0x3F: value for tag, value in copy.results if tag >> 6 == 0}
+    bins = [value for tag, value in copy.results if tag >> 15]
+    assert autos[22] == 64 << 32 and autos[23] == 0
+    assert any(bins) == (zoom == 22)

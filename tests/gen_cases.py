@@ -710,7 +710,26 @@ def config():
     case.wait_clear()
     case.next_owned = [case.t]
     case.traffic([items(second, (2, 5, 6, 8))])
+
+    # one channel in entries 22 and 23, zoom on each in turn
+    third = Table(list(second.channels), list(second.offsets), list(second.levels), zoom=22)
+    third.valid = list(second.valid)
+    third.channels[23] = third.channels[22]
+    case.write(m.REG_TABLE + 4 * 23, third.word(23), sync=False)
+    case.write(m.REG_ZOOM, third.zoom_word(), sync=False)
+    case.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_COMMIT)
     case.traffic([[entry_item(rng, second, 3, boundary=True)]])
+    case.wait_drain()
+    case.next_owned = [case.t]
+    case.traffic([items(third, (22, 0, 22))])
+    third.zoom = 23
+    case.write(m.REG_ZOOM, third.zoom_word(), sync=False)
+    case.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_COMMIT)
+    case.traffic([[entry_item(rng, third, 1, boundary=True)]])
+    case.wait_drain()
+    case.next_owned = [case.t]
+    case.traffic([items(third, (22, 21, 22))])
+    case.traffic([[entry_item(rng, third, 3, boundary=True)]])
     case.wait_done()
     case.read(m.REG_DROPS, 0)
     return [case]
