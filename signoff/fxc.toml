@@ -14,3 +14,12 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fxc_func.sdc", "constraints/fxc_clocks.sdc", "constraints/fxc_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxc_shift.sdc", "constraints/fxc_clocks.sdc", "constraints/fxc_ports.sdc"]

@@ -1,0 +1,36 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+FXC_WORK ?= build/flow/fxc
+
+.PHONY: all
+all: place
+
+# PHYSICAL FLOW OF FXC
+# DFFHQx4 has no scan twin, and the platform resets the list, so it is barred on the command line.
+FXC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/fxc/config.mk \
+	WORK_HOME=$(abspath $(FXC_WORK)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+	$(if $(FXC_RTL_DIR),FXC_RTL_DIR=$(FXC_RTL_DIR))
+FXC_RESULTS = $(FXC_WORK)/results/asap7/fxc/base
+
+.PHONY: synth floorplan place check-floorplan place-image clean-flow
+synth:
+	$(FXC_FLOW) synth
+
+floorplan:
+	$(FXC_FLOW) floorplan
+
+place:
+	$(FXC_FLOW) place
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(FXC_RESULTS)/3_place.odb flow/fxc/config.mk
+
+place-image:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FXC_PLACED_DEF=$(FXC_RESULTS)/3_place.def \
+		FXC_IMAGE=runs/fxc-place.png klayout -zz -r flow/fxc/place_image.py
+
+clean-flow:
+	rm -rf $(FXC_WORK)

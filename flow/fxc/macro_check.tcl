@@ -1,0 +1,2 @@
+source $::env(FXC_ROOT)/flow/fxc/checks.tcl
+check_macros

@@ -1,0 +1,3 @@
+source $::env(FXC_ROOT)/flow/fxc/checks.tcl
+check_macros
+check_supplies
