@@ -34,3 +34,19 @@ place-image:
 
 clean-flow:
 	rm -rf $(FXC_WORK)
+
+# SYNTHESIS OF THE PAIR
+FXC_PAIR_WORK ?= build/flow/fxc_pair
+FXC_PAIR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/fxc_pair/config.mk \
+	WORK_HOME=$(abspath $(FXC_PAIR_WORK)) \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: pair-synth
+pair-synth:
+	$(FXC_PAIR_FLOW) $(abspath $(FXC_PAIR_WORK))/results/asap7/fxc_pair/base/1_2_yosys.v
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh

@@ -40,7 +40,7 @@ step flow_place make --no-print-directory place NUM_CORES="$NUM_CORES"
 step check_floorplan make --no-print-directory check-floorplan NUM_CORES="$NUM_CORES"
 step signoff_fxc_early signoff run signoff/fxc.toml --early build/flow/fxc/results/asap7/fxc/base/3_place.odb
 step pair_synth make --no-print-directory pair-synth NUM_CORES="$NUM_CORES"
-step signoff_pair_early signoff run signoff/fxc_pair.toml --early build/flow/fxc_pair/results/asap7/fxc_pair/base/1_synth.v
+step signoff_pair_early signoff run signoff/fxc_pair.toml --early build/flow/fxc_pair/results/asap7/fxc_pair/base/1_2_yosys.v
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

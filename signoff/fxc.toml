@@ -2,7 +2,7 @@ include = "signoff/fxc.limits.toml"
 design = "designs/fxc.json"
 
 [files]
-synth = "build/flow/fxc/results/asap7/fxc/base/1_synth.v"
+synth = "build/flow/fxc/results/asap7/fxc/base/1_2_yosys.v"
 odb = "build/flow/fxc/results/asap7/fxc/base/6_final.odb"
 gds = "build/flow/fxc/results/asap7/fxc/base/6_final.gds"
 

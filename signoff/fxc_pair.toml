@@ -2,7 +2,7 @@ include = "signoff/fxc_pair.limits.toml"
 design = "designs/fxc_pair.json"
 
 [files]
-synth = "build/flow/fxc_pair/results/asap7/fxc_pair/base/1_synth.v"
+synth = "build/flow/fxc_pair/results/asap7/fxc_pair/base/1_2_yosys.v"
 odb = "build/flow/fxc_pair/results/asap7/fxc_pair/base/6_final.odb"
 gds = "build/flow/fxc_pair/results/asap7/fxc_pair/base/6_final.gds"
 
@@ -14,3 +14,16 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# The hardened copies; their views come from the fxc flow once it is routed.
+[[macro]]
+name = "fxc"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fxc_pair_func.sdc", "constraints/fxc_pair_clocks.sdc", "constraints/fxc_pair_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxc_pair_shift.sdc", "constraints/fxc_pair_clocks.sdc", "constraints/fxc_pair_ports.sdc"]
