@@ -65,17 +65,20 @@ module fxc_accum (
   logic         accept;
   logic         issue;
 
-  // After the queue an update spends one cycle with its read in flight (capture), then one
-  // with the old word held while the sum is written (write).
+  // After the queue an update spends one cycle with its read in flight (capture), one with the
+  // old word held while the sum is formed (merge), and one writing the sum (write).
   logic         capture_valid;
   logic         capture_set;
   logic [7:0]   capture_addr;
   logic [127:0] capture_data;
+  logic         merge_valid;
+  logic         merge_set;
+  logic [7:0]   merge_addr;
+  logic [127:0] merge_data;
+  logic [127:0] merge_old;
   logic         write_valid;
   logic         write_set;
   logic [7:0]   write_addr;
-  logic [127:0] write_data;
-  logic [127:0] write_old;
   logic [127:0] write_sum;
 
   assign accept    = upd_valid & ~flush;
@@ -121,7 +124,7 @@ module fxc_accum (
     end
   end
 
-  assign upd_busy = (queue_count != 2'd0) | capture_valid | write_valid;
+  assign upd_busy = (queue_count != 2'd0) | capture_valid | merge_valid | write_valid;
 
   // DRAIN
   // The drain reads only in a cycle that the updates leave free and never takes a word that an
@@ -139,7 +142,8 @@ module fxc_accum (
                          & ~((queue_count != 2'd0) & (head_set == drn_set));
   assign drain_conflict  = ((queue_count == 2'd2) & (queue_set[~queue_read] == drn_set)
                                                    & (queue_addr[~queue_read] == drn_addr))
-                         | (capture_valid & (capture_set == drn_set) & (capture_addr == drn_addr));
+                         | (capture_valid & (capture_set == drn_set) & (capture_addr == drn_addr))
+                         | (merge_valid & (merge_set == drn_set) & (merge_addr == drn_addr));
   assign drn_ready       = ~flush & ~drain_pending & drain_port_free & ~drain_conflict;
   assign drain_take      = drn_valid & drn_ready;
   assign drain_erase     = drain_pending & ~(write_valid & (write_set == drain_set))
@@ -212,8 +216,15 @@ module fxc_accum (
   end
 
   // READ-MODIFY-WRITE PIPELINE
-  logic capture_gclk;
-  logic write_gclk;
+  // The bank's read data goes straight into a register and its write data comes straight from
+  // one, because synthesis does not see the macro's access and setup times and would otherwise
+  // leave too little of the cycle for them. The write lands three cycles after the read. With
+  // one update a cycle and two in any four cycles that is at most 7 cycles after upd_valid,
+  // inside the 8 that the scheduler allows.
+  logic         capture_gclk;
+  logic         merge_gclk;
+  logic         write_gclk;
+  logic [127:0] merged;
 
   fxc_clock_gate u_gate_capture (
     .clk     (clk),
@@ -222,9 +233,16 @@ module fxc_accum (
     .gclk    (capture_gclk)
   );
 
-  fxc_clock_gate u_gate_write (
+  fxc_clock_gate u_gate_merge (
     .clk     (clk),
     .en      (capture_valid),
+    .test_en (test_en),
+    .gclk    (merge_gclk)
+  );
+
+  fxc_clock_gate u_gate_write (
+    .clk     (clk),
+    .en      (merge_valid),
     .test_en (test_en),
     .gclk    (write_gclk)
   );
@@ -235,26 +253,34 @@ module fxc_accum (
     capture_data <= head_data;
   end
 
-  always_ff @(posedge write_gclk) begin
-    write_set  <= capture_set;
-    write_addr <= capture_addr;
-    write_data <= capture_data;
-    write_old  <= bank_rdata[capture_set];
+  always_ff @(posedge merge_gclk) begin
+    merge_set  <= capture_set;
+    merge_addr <= capture_addr;
+    merge_data <= capture_data;
+    merge_old  <= bank_rdata[capture_set];
   end
 
   always_comb begin
     for (int field = 0; field < 4; field++) begin
-      write_sum[32*field +: 32] = saturating_add(write_old[32*field +: 32], write_data[32*field +: 32]);
+      merged[32*field +: 32] = saturating_add(merge_old[32*field +: 32], merge_data[32*field +: 32]);
     end
+  end
+
+  always_ff @(posedge write_gclk) begin
+    write_set  <= merge_set;
+    write_addr <= merge_addr;
+    write_sum  <= merged;
   end
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       capture_valid <= 1'b0;
+      merge_valid   <= 1'b0;
       write_valid   <= 1'b0;
     end else begin
       capture_valid <= issue;
-      write_valid   <= capture_valid;
+      merge_valid   <= capture_valid;
+      write_valid   <= merge_valid;
     end
   end
 

@@ -37,25 +37,49 @@ module fxc_lane #(
   endfunction
 
   // ARITHMETIC
-  function automatic logic signed [31:0] saturating_add(input logic signed [31:0] left,
-                                                       input logic signed [31:0] right);
-    logic signed [32:0] sum;
-    sum = 33'(left) + 33'(right);
-    if (sum[32] != sum[31])
-      return sum[32] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+  // Sums are held unsaturated with a flag for a sum that left the 32-bit range, in which case
+  // the sign bit is the inverse of the true sign. The flag is applied where the sum is read, so
+  // the loop through the coarse sum ends at the adder and not at a 32-bit select behind it.
+  typedef struct packed {
+    logic               over;
+    logic signed [31:0] sum;
+  } flagged_sum_t;
+
+  function automatic logic signed [31:0] saturate(input flagged_sum_t value);
+    if (value.over)
+      return value.sum[31] ? 32'sh7fff_ffff : 32'sh8000_0000;
     else
-      return sum[31:0];
+      return value.sum;
   endfunction
 
-  // Shift a 13-bit product left by the exponent sum and saturate to 32 bits. The result fits
-  // when the bits that would pass bit 31 are all copies of the sign.
-  function automatic logic signed [31:0] align(input logic signed [12:0] product, input logic [4:0] shift);
-    logic signed [12:0] high;
-    high = product >>> (5'd31 - shift);
-    if (high != 13'sd0 && high != -13'sd1)
-      return product[12] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+  function automatic flagged_sum_t add(input logic signed [31:0] left,
+                                      input logic signed [31:0] right);
+    flagged_sum_t result;
+    result.sum  = left + right;
+    result.over = left[31] == right[31] && result.sum[31] != left[31];
+    return result;
+  endfunction
+
+  // Shift a 13-bit product left by the decoded exponent sum and saturate to 32 bits.
+  function automatic logic signed [31:0] align(input logic signed [12:0] product,
+                                               input logic [3:0] fine, input logic [7:0] coarse,
+                                               input logic [11:1] check);
+    logic signed [15:0] partial;
+    logic signed [31:0] shifted;
+    logic               fits;
+    partial = '0;
+    for (int step = 0; step < 4; step++)
+      partial |= {16{fine[step]}} & (16'(product) <<< step);
+    shifted = '0;
+    for (int step = 0; step < 8; step++)
+      shifted |= {32{coarse[step]}} & (32'(partial) <<< (4 * step));
+    fits = 1'b1;
+    for (int bit_index = 1; bit_index < 12; bit_index++)
+      fits &= !check[bit_index] || product[bit_index] == product[12];
+    if (fits)
+      return shifted;
     else
-      return 32'(product) <<< shift;
+      return product[12] ? 32'sh8000_0000 : 32'sh7fff_ffff;
   endfunction
 
   // STAGE 1: STATION SELECT
@@ -124,11 +148,15 @@ module fxc_lane #(
     shift_multiply <= 5'(a[15:12]) + 5'(b[15:12]);
   end
 
-  // STAGE 3: CONJUGATE SUM
+  // STAGE 3: CONJUGATE SUM AND SHIFT DECODE
+  // The shift is split into a step of 0 to 3 and a step of 0 to 28 in fours, both one-hot. The
+  // saturation test needs product bit n to match the sign when the shift is 31 - n or more.
   logic               gclk_conjugate;
   logic signed [12:0] product_real;
   logic signed [12:0] product_imag;
-  logic [4:0]         shift_conjugate;
+  logic [3:0]         shift_fine;
+  logic [7:0]         shift_coarse;
+  logic [11:1]        sign_check;
   logic               valid_conjugate;
   logic               zoom_conjugate;
   logic               first_conjugate;
@@ -144,7 +172,12 @@ module fxc_lane #(
   always_ff @(posedge gclk_conjugate) begin
     product_real    <= 13'(real_real) + 13'(imag_imag);
     product_imag    <= 13'(imag_real) - 13'(real_imag);
-    shift_conjugate <= shift_multiply;
+    for (int step = 0; step < 4; step++)
+      shift_fine[step] <= shift_multiply[1:0] == 2'(step);
+    for (int step = 0; step < 8; step++)
+      shift_coarse[step] <= shift_multiply[4:2] == 3'(step);
+    for (int bit_index = 1; bit_index < 12; bit_index++)
+      sign_check[bit_index] <= shift_multiply >= 5'(31 - bit_index);
   end
 
   // STAGE 4: EXPONENT ALIGNMENT
@@ -164,27 +197,31 @@ module fxc_lane #(
   );
 
   always_ff @(posedge gclk_align) begin
-    aligned_real <= align(product_real, shift_conjugate);
-    aligned_imag <= align(product_imag, shift_conjugate);
+    aligned_real <= align(product_real, shift_fine, shift_coarse, sign_check);
+    aligned_imag <= align(product_imag, shift_fine, shift_coarse, sign_check);
   end
 
   // STAGE 5: INTEGRATION AND OUTPUT
-  // A zoom product passes through the same adder with a zero base, so the coarse sum is untouched.
-  logic               gclk_coarse;
-  logic               gclk_out;
-  logic               restart;
-  logic               load_coarse;
-  logic               load_out;
-  logic signed [31:0] coarse_real;
-  logic signed [31:0] coarse_imag;
-  logic signed [31:0] next_real;
-  logic signed [31:0] next_imag;
+  // A zoom product or the first of a pass bypasses the adder, and the coarse sum of a zoom product
+  // is left as it was. The bypass select comes last, since its flops are shared by all lanes
+  // after synthesis and reach every bit through a buffer tree.
+  logic         gclk_coarse;
+  logic         gclk_out;
+  logic         restart;
+  logic         load_coarse;
+  logic         load_out;
+  flagged_sum_t coarse_real;
+  flagged_sum_t coarse_imag;
+  flagged_sum_t next_real;
+  flagged_sum_t next_imag;
+  flagged_sum_t out_real;
+  flagged_sum_t out_imag;
 
   assign restart     = first_align | zoom_align;
   assign load_coarse = valid_align & ~zoom_align;
   assign load_out    = valid_align & (zoom_align | last_align);
-  assign next_real   = saturating_add(restart ? 32'sd0 : coarse_real, aligned_real);
-  assign next_imag   = saturating_add(restart ? 32'sd0 : coarse_imag, aligned_imag);
+  assign next_real   = restart ? {1'b0, aligned_real} : add(saturate(coarse_real), aligned_real);
+  assign next_imag   = restart ? {1'b0, aligned_imag} : add(saturate(coarse_imag), aligned_imag);
 
   fxc_clock_gate u_gate_coarse (
     .clk     (clk),
@@ -206,8 +243,11 @@ module fxc_lane #(
   end
 
   always_ff @(posedge gclk_out) begin
-    out_data <= {next_real, next_imag};
+    out_real <= next_real;
+    out_imag <= next_imag;
   end
+
+  assign out_data = {saturate(out_real), saturate(out_imag)};
 
   // CONTROL PIPELINE
   always_ff @(posedge clk) begin

@@ -11,12 +11,10 @@ module fxc_scaler (
 );
 
   // MANTISSA SHIFTS
-  // Left shifts past 5 overflow every nonzero mantissa, so the amount is capped at 6.
-  function automatic logic [5:0] shift_up(input logic [5:0] mantissa, input logic [4:0] amount);
-    logic [2:0]         capped;
+  // Left shifts saturate, and a shift of 6 or more leaves only zero unsaturated.
+  function automatic logic [5:0] raise(input logic [5:0] mantissa, input int amount);
     logic signed [11:0] wide;
-    capped = (amount > 5'd6) ? 3'd6 : amount[2:0];
-    wide   = 12'($signed(mantissa)) <<< capped;
+    wide = 12'($signed(mantissa)) <<< amount;
     if (wide > 12'sd31)
       return 6'sd31;
     else if (wide < -12'sd32)
@@ -26,30 +24,34 @@ module fxc_scaler (
   endfunction
 
   // Right shifts truncate toward zero, so the shift works on the magnitude.
-  function automatic logic [5:0] shift_down(input logic [5:0] mantissa, input logic [3:0] amount);
-    logic       negative;
+  function automatic logic [5:0] lower(input logic [5:0] mantissa, input int amount);
     logic [5:0] magnitude;
-    logic [5:0] shifted;
-    negative  = mantissa[5];
-    magnitude = negative ? 6'(-mantissa) : mantissa;
-    shifted   = (amount > 4'd5) ? 6'd0 : (magnitude >> amount[2:0]);
-    return negative ? 6'(-shifted) : shifted;
+    magnitude = mantissa[5] ? 6'(-mantissa) : mantissa;
+    magnitude = magnitude >> amount;
+    return mantissa[5] ? 6'(-magnitude) : magnitude;
   endfunction
 
   // ONE STATION
+  // The offset comes from the table search late in the cycle. Every shift of the mantissas is
+  // therefore formed from the sample alone, and the exponent difference only picks one of them.
+  // Shifts right by 6 or more give zero, which is the empty pick.
   function automatic logic [15:0] scale(input logic [15:0] sample, input logic [4:0] offset_value);
     logic signed [5:0] exponent;
     logic [5:0]        real_part;
     logic [5:0]        imag_part;
+    logic [15:0]       result;
     exponent  = $signed({2'b00, sample[15:12]}) - $signed({offset_value[4], offset_value});
     real_part = sample[11:6];
     imag_part = sample[5:0];
-    if (exponent > 6'sd15)
-      return {4'd15, shift_up(real_part, 5'(exponent - 6'sd15)), shift_up(imag_part, 5'(exponent - 6'sd15))};
-    else if (exponent < 6'sd0)
-      return {4'd0, shift_down(real_part, 4'(-exponent)), shift_down(imag_part, 4'(-exponent))};
-    else
-      return {exponent[3:0], real_part, imag_part};
+    result    = {16{exponent[5:4] == 2'b00}} & {exponent[3:0], real_part, imag_part};
+    for (int amount = 1; amount < 6; amount++) begin
+      result |= {16{exponent == 6'sd15 + 6'(amount)}}
+                & {4'd15, raise(real_part, amount), raise(imag_part, amount)};
+      result |= {16{exponent == -6'(amount)}}
+                & {4'd0, lower(real_part, amount), lower(imag_part, amount)};
+    end
+    result |= {16{exponent > 6'sd20}} & {4'd15, raise(real_part, 6), raise(imag_part, 6)};
+    return result;
   endfunction
 
   // OUTPUT REGISTER

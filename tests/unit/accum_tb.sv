@@ -50,6 +50,28 @@ module accum_tb;
   int           drains;
   int           saturations;
   int           corrupt;
+  int           slowest;
+
+  // BANK WRITES
+  // Every accepted update must write the model's new value into its bank word within 8 cycles.
+  typedef struct {
+    int           cycle;
+    logic         set;
+    logic [7:0]   addr;
+    logic [127:0] value;
+  } pending_t;
+
+  pending_t     pending [$];
+  logic         bank_write [2];
+  logic [7:0]   bank_addr  [2];
+  logic [127:0] bank_data  [2];
+
+  assign bank_write[0] = dut.g_bank[0].u_bank.u_ram.ce_in & dut.g_bank[0].u_bank.u_ram.we_in;
+  assign bank_addr[0]  = dut.g_bank[0].u_bank.u_ram.addr_in;
+  assign bank_data[0]  = dut.g_bank[0].u_bank.u_ram.wd_in;
+  assign bank_write[1] = dut.g_bank[1].u_bank.u_ram.ce_in & dut.g_bank[1].u_bank.u_ram.we_in;
+  assign bank_addr[1]  = dut.g_bank[1].u_bank.u_ram.addr_in;
+  assign bank_data[1]  = dut.g_bank[1].u_bank.u_ram.wd_in;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] left, input logic [31:0] right);
     longint sum;
@@ -69,6 +91,7 @@ module accum_tb;
           for (int word = 0; word < 256; word++)
             model[set][word] = '0;
         expected.delete();
+        pending.delete();
       end else begin
         if (upd_valid && !clear_busy) begin
           for (int field = 0; field < 4; field++) begin
@@ -78,6 +101,7 @@ module accum_tb;
             if (model[upd_set][upd_addr][32*field +: 32] != 32'(previous + upd_data[32*field +: 32]))
               saturations++;
           end
+          pending.push_back('{cycle, upd_set, upd_addr, model[upd_set][upd_addr]});
           updates++;
         end
         if (drn_valid && drn_ready) begin
@@ -100,6 +124,31 @@ module accum_tb;
             end
           end
         end
+      end
+
+      // A write to a word with an update pending belongs to the oldest such update.
+      for (int bank = 0; bank < 2; bank++) begin
+        if (bank_write[bank] && !clear_busy) begin
+          for (int index = 0; index < pending.size(); index++) begin
+            if (pending[index].set == 1'(bank) && pending[index].addr == bank_addr[bank]) begin
+              if (bank_data[bank] !== pending[index].value) begin
+                errors++;
+                if (errors < 10)
+                  $display("ERROR cycle %0d: bank %0d word %0d written %h, expected %h", cycle, bank,
+                           bank_addr[bank], bank_data[bank], pending[index].value);
+              end
+              slowest = cycle - pending[index].cycle > slowest ? cycle - pending[index].cycle : slowest;
+              pending.delete(index);
+              break;
+            end
+          end
+        end
+      end
+      if (pending.size() > 0 && cycle - pending[0].cycle >= 7) begin
+        errors++;
+        if (errors < 10)
+          $display("ERROR cycle %0d: update of cycle %0d not written within 8 cycles", cycle, pending[0].cycle);
+        void'(pending.pop_front());
       end
 
       drain_taken = drn_valid && drn_ready;
@@ -212,6 +261,7 @@ module accum_tb;
     updates = 0;
     drains = 0;
     saturations = 0;
+    slowest = 0;
     cycle = 0;
     for (int set = 0; set < 2; set++)
       for (int word = 0; word < 256; word++) begin
@@ -253,8 +303,13 @@ module accum_tb;
       errors++;
       $display("ERROR %0d drain words never returned", expected.size());
     end
+    if (pending.size() != 0) begin
+      errors++;
+      $display("ERROR %0d updates never written", pending.size());
+    end
     if (errors == 0 && saturations > 100 && drains > 500)
-      $display("PASS accum: %0d updates, %0d saturated fields, %0d drains", updates, saturations, drains);
+      $display("PASS accum: %0d updates, %0d saturated fields, %0d drains, writes at most %0d cycles after the update",
+               updates, saturations, drains, slowest);
     else
       $fatal(1, "FAIL accum: %0d errors, %0d updates, %0d saturations, %0d drains",
              errors, updates, saturations, drains);

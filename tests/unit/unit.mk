@@ -35,6 +35,7 @@ unit-negative: $(foreach bench,$(UNIT_BENCHES),$(UNIT_BUILD)/$(bench)/bench)
 	done
 
 $(UNIT_BUILD)/%/bench: tests/unit/%_tb.sv $(UNIT_CELLS) $$(UNIT_FILES_$$*)
+	@mkdir -p $(UNIT_BUILD)
 	$(UNIT_VERILATOR) $(UNIT_FLAGS) --Mdir $(UNIT_BUILD)/$* --top-module $*_tb -o bench \
 	  $(UNIT_FILES_$*) $(UNIT_CELLS) tests/unit/$*_tb.sv > $(UNIT_BUILD)/$*.build.log 2>&1 \
 	  || (tail -30 $(UNIT_BUILD)/$*.build.log; exit 1)
