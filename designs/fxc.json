@@ -83,7 +83,9 @@
   "flow": {
     "config": "flow/fxc/config.mk",
     "sdc": [
-      "constraints/fxc_func.sdc"
+      "constraints/fxc_func.sdc",
+      "constraints/fxc_clocks.sdc",
+      "constraints/fxc_ports.sdc"
     ]
   },
   "goal": {

@@ -62,20 +62,31 @@
     "seconds": 40,
     "plusargs": [
       "+test=pair_workload",
-      "+test=soft_clear_pair"
+      "+test=soft_clear_pair",
+      "+test=pair_zoom",
+      "+test=pair_core_reset",
+      "+test=pair_apb_reset",
+      "+test=pair_config",
+      "+test=pair_boundaries",
+      "+test=pair_backpressure",
+      "+test=pair_malformed",
+      "+test=pair_numerics"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fxc_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fxc"
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/fxc_pair/config.mk",
     "sdc": [
-      "constraints/fxc_pair_func.sdc"
+      "constraints/fxc_pair_func.sdc",
+      "constraints/fxc_pair_clocks.sdc",
+      "constraints/fxc_pair_ports.sdc"
     ]
   },
   "goal": {

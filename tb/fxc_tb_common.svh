@@ -99,7 +99,7 @@ localparam int OP_NOTE = 17;
 
 localparam int SCRIPT_LINES = 8192;
 localparam int POOL_LINES = 8192;
-localparam int EXPECT_LINES = 16384;
+localparam int EXPECT_LINES = 32768;
 localparam int WAIT_LIMIT = 40000;     // cycles any wait of the script may take
 localparam int CYCLE_LIMIT = 400000;   // watchdog of a whole run
 localparam int DRAIN_BUDGET = 6000;
@@ -609,7 +609,7 @@ task automatic run_case(input string name);
       OP_READY: ready_mode = int'(a);
       OP_FLUSH_OWN: begin
         queue = own_queue[a];
-        $display("CUT %0d results of instance %0d lost to its soft clear", own_base[a] + int'(b)
+        $display("CUT %0d results of instance %0d lost to a clear or reset", own_base[a] + int'(b)
                  - own_next[a], a);
         while (queue.items.size() > 0 && queue.items[0].index < own_base[a] + int'(b))
           void'(queue.items.pop_front());

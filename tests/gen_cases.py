@@ -529,14 +529,11 @@ def backpressure():
     return [case]
 
 
-def malformed():
-    case = Case("malformed", SINGLE, seed=108)
+def cut_bursts(case, table, gap):
+    """Owned bursts cut in every way that ingest judges, with a good burst first."""
     rng = case.rng
-    table = Table.random(rng, pick_channels(rng, m.ENTRIES), zoom=13)
-    case.start([table])
     ch = table.channels
     head = m.header
-    gap = 200
 
     def good(entry):
         case.burst_at(case.t + gap, ch[entry], table.block(rng, entry))
@@ -572,14 +569,26 @@ def malformed():
     case.beat(head(ch[8], 0), 3, gap=5)
     case.beat(head(case.filler()[0], 0), 4, gap=5)
     # zoomed burst cut at beat 12, then a whole one
-    partial(13, range(12), first_gap=gap)
+    partial(table.zoom, range(12), first_gap=gap)
     case.wait(400)
-    good(13)
+    good(table.zoom)
     case.wait(400)
     # an unowned burst with a missing beat
     filler_channel, filler_data = case.filler()
     for k in (0, 1, 2, 4, 5):
         case.beat(head(filler_channel, k), filler_data[k], gap=gap if k == 0 else int(k == 4))
+
+
+def malformed():
+    case = Case("malformed", SINGLE, seed=108)
+    rng = case.rng
+    table = Table.random(rng, pick_channels(rng, m.ENTRIES), zoom=13)
+    case.start([table])
+    ch = table.channels
+    head = m.header
+    gap = 200
+
+    cut_bursts(case, table, gap)
     case.next_owned = [case.t + gap]
     case.traffic([[entry_item(rng, table, e) for e in (9, 10, 11, 12)]])
     case.read(m.REG_DROPS, 7)
@@ -600,7 +609,9 @@ def malformed():
     case.wait_drain()
 
     # boundary beat 0 inside an owned burst
-    partial(11, range(6))
+    data = table.block(rng, 11)
+    for k in range(6):
+        case.beat(head(ch[11], k), data[k], gap=gap if k == 0 else 0)
     channel, beats = case.filler()
     case.burst(channel, beats, boundary=True)
     case.wait_done()
@@ -739,15 +750,35 @@ WORKED = [(-1, 15, 1, 0), (-1, 15, -1, 0), (-16, 15, 1, -1), (-16, 15, 0, 3),
           (2, 1, -1, 1), (2, 1, -7, 7), (15, 0, 31, -32)]
 
 
-def scaler_case():
-    case = Case("scaler", SINGLE, seed=110)
+def with_partner(case, table):
+    """The numerics table, and in the pair the same table on other channels for u_east."""
+    if len(case.instances) == 1:
+        return [table]
+    free = [int(c) for c in case.rng.permutation(256) if int(c) not in set(table.channels)]
+    return [table, Table(free[:m.ENTRIES], table.offsets, table.levels, zoom=table.zoom)]
+
+
+def numbers_burst(case, time, tables, entry, beats):
+    """A burst for u_west and, in the pair, the same beats for u_east a slot later."""
+    for port, table in enumerate(tables):
+        case.burst_at(time + SLOT * port, table.channels[entry], beats)
+
+
+def wait_drains(case):
+    for port in range(len(case.copies)):
+        case.wait_drain(port)
+
+
+def scaler_case(name="scaler", instances=SINGLE, seed=110):
+    case = Case(name, instances, seed=seed)
     rng = case.rng
     channels = pick_channels(rng, m.ENTRIES)
     offsets = [0] * m.ENTRIES
     for row, (offset, _, _, _) in enumerate(WORKED):
         offsets[row] = offset
     table = Table(channels, offsets, [8] * m.ENTRIES, zoom=23)
-    case.start([table])
+    tables = with_partner(case, table)
+    case.start(tables)
 
     # worked sample in station 0, its negative in 3, references in 1 and 2
     for row, (offset, exp, re, im) in enumerate(WORKED):
@@ -758,7 +789,7 @@ def scaler_case():
             res = [re, 1, 0, min(-re, 31)] + list(rng.integers(-32, 32, 4))
             ims = [im, 0, 1, min(-im, 31)] + list(rng.integers(-32, 32, 4))
             beats.append(m.pack(exps, res, ims))
-        case.burst_at(case.t + COARSE_SPACING, channels[row], beats)
+        numbers_burst(case, case.t + COARSE_SPACING, tables, row, beats)
     case.note(2)
     case.note(3)
     case.send_filler(case.t + COARSE_SPACING, boundary=True)
@@ -787,28 +818,30 @@ def tone_block(rng, exp):
     return beats
 
 
-def tone_case(previous):
-    case = Case("tone", SINGLE, seed=111, previous=previous)
+def tone_case(previous, name="tone", seed=111):
+    case = Case(name, previous.instances, seed=seed, previous=previous)
     rng = case.rng
     channels = pick_channels(rng, m.ENTRIES)
     table = Table(channels, [0] * m.ENTRIES, [8] * m.ENTRIES, zoom=0)
-    case.start([table], fresh=False)
+    tables = with_partner(case, table)
+    case.start(tables, fresh=False)
     case.note(5)
     for exp in (0, 12, 15):
-        case.burst_at(case.t + SLOT, channels[0], tone_block(rng, exp))
+        numbers_burst(case, case.t + SLOT, tables, 0, tone_block(rng, exp))
         case.send_filler(case.t + ZOOM_SPACING, boundary=True)
-        case.wait_drain()
+        wait_drains(case)
     case.wait_done()
     return case
 
 
-def numerics_case(previous):
-    case = Case("numerics", SINGLE, seed=112, previous=previous)
+def numerics_case(previous, name="numerics", seed=112):
+    case = Case(name, previous.instances, seed=seed, previous=previous)
     rng = case.rng
     channels = pick_channels(rng, m.ENTRIES)
     offsets = [1, 2, 3, 4, 5, 6, -16, 15, -8, 0] + [0] * 14
     table = Table(channels, offsets, [8] * m.ENTRIES, zoom=2)
-    case.start([table], fresh=False)
+    tables = with_partner(case, table)
+    case.start(tables, fresh=False)
     case.note(3)
 
     # every deficit from 1 to 6, mostly small values of both signs
@@ -820,7 +853,7 @@ def numerics_case(previous):
             pick = rng.random(16) < 0.5
             values = np.where(pick, small, mantissa)
             beats.append(m.pack([0] * 8, values[:8], values[8:]))
-        case.burst_at(case.t + ZOOM_SPACING, channels[entry], beats)
+        numbers_burst(case, case.t + ZOOM_SPACING, tables, entry, beats)
 
     # offsets -16 and +15 over every exponent
     case.note(2)
@@ -828,20 +861,20 @@ def numerics_case(previous):
         for _ in range(2):
             beats = [m.pack(rng.integers(0, 16, 8), rng.integers(-32, 32, 8),
                             rng.integers(-32, 32, 8)) for _ in range(16)]
-            case.burst_at(case.t + COARSE_SPACING, channels[entry], beats)
+            numbers_burst(case, case.t + COARSE_SPACING, tables, entry, beats)
 
     # bank word saturates and comes back: +max, +max, then min
     one = [m.pack([15] * 8, [31] * 8, [0] * 8)] * 16
     flipped = [m.pack([15] * 8, [-31] + [31] * 7, [0] * 8)] * 16
     for beats in (one, one, flipped):
-        case.burst_at(case.t + COARSE_SPACING, channels[8], beats)
+        numbers_burst(case, case.t + COARSE_SPACING, tables, 8, beats)
 
     # lane sum saturates inside a burst and comes back
     beats = []
     for n in range(16):
         sign = 1 if n % 4 != 3 else -1
         beats.append(m.pack([15] * 8, [1, sign, 0, 0, 0, 0, 0, 0], [0, 0, 1, -sign, 0, 0, 0, 0]))
-    case.burst_at(case.t + COARSE_SPACING, channels[9], beats)
+    numbers_burst(case, case.t + COARSE_SPACING, tables, 9, beats)
 
     case.send_filler(case.t + COARSE_SPACING, boundary=True)
     case.wait_done()
@@ -970,10 +1003,422 @@ def soft_clear_pair():
     return [case]
 
 
+def items_of(rng, table, entries):
+    return [entry_item(rng, table, int(e)) for e in entries]
+
+
+def zoomed(case, table):
+    return table.channels[table.zoom], table.block(case.rng, table.zoom)
+
+
+def crowded_boundary(case, tables, coarse):
+    """Zoomed then coarse bursts of both copies right ahead of an unowned boundary burst.
+
+    The drains start while these bursts still update the old sets, and both copies hold both raw
+    buffers for about 400 cycles after it.
+    """
+    base = case.t + SLOT
+    for port, table in enumerate(tables):
+        case.burst_at(base + SLOT * port, *zoomed(case, table))
+    for port, table in enumerate(tables):
+        entry = coarse[port]
+        case.burst_at(base + SLOT * (2 + port), table.channels[entry], table.block(case.rng, entry))
+    case.send_filler(base + 4 * SLOT, boundary=True)
+    case.next_owned = [base + 420, base + 420 + SLOT]
+
+
+def pair_zoom():
+    case = Case("pair_zoom", PAIR, seed=203)
+    rng = case.rng
+    tables = pair_tables(rng)
+    case.start(list(tables))
+    case.upstream(900, UPSTREAM_RANDOM)
+
+    # three zoomed bursts of each copy in flight
+    # The second takes the other raw buffer and spectra set. The third takes the first set back
+    # while the second still reads its own.
+    start = case.t + SLOT
+    for offset in (0, 120, 320):
+        for port, table in enumerate(tables):
+            case.burst_at(start + offset + SLOT * port, *zoomed(case, table))
+    case.next_owned = [start + 740, start + 740 + SLOT]
+    case.traffic([rounds(rng, table, 1) for table in tables])
+
+    # retired sets still updated while they drain
+    for _ in range(3):
+        case.wait(400)
+        coarse = [int(rng.choice([e for e in range(m.ENTRIES) if e != table.zoom])) for table in tables]
+        crowded_boundary(case, tables, coarse)
+        case.traffic([rounds(rng, table, 1)[:10] for table in tables])
+        wait_drains(case)
+    case.send_filler(case.t + SLOT, boundary=True)
+    case.wait_done()
+    case.read(m.REG_DROPS, 0, port=0)
+    case.read(m.REG_DROPS, 0, port=1)
+    return [case]
+
+
+def pair_core_reset():
+    case = Case("pair_core_reset", PAIR, seed=204)
+    rng = case.rng
+    tables = pair_tables(rng)
+    west, east = tables
+    case.start(list(tables))
+    case.upstream(6000)
+    case.traffic([items_of(rng, west, (west.zoom, 0, 1, 2)), items_of(rng, east, (3, east.zoom, 4))])
+    case.traffic([[entry_item(rng, west, 5, boundary=True)], []])
+
+    # core reset in mid-drain, stream back to back
+    case.blocking(WAIT_OWN, PAIR[0], case.drained(0) - m.RESULTS + 300)
+    ends = [case.drained(port) for port in range(2)]
+    case.op(ACTION, ACTION_CORE_RESET)
+    owned = [west.channels[6], east.channels[6], west.channels[7], east.channels[7]]
+    for n in range(40):
+        channel = owned[n % 4] if n < 8 else case.filler()[0]
+        case.burst(channel, case.fillers[n % len(case.fillers)])
+    case.blocking(ACTION_WAIT)
+    for port in range(2):
+        case.op(FLUSH_OWN, PAIR[port], ends[port])
+        case.copies[port].core_reset()
+
+    # normal operation after the reset
+    case.note(6)
+    case.start(list(tables))
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([rounds(rng, table, 1)[:12] for table in tables])
+    case.traffic([[], [entry_item(rng, east, 8, boundary=True)]])
+    case.traffic([items_of(rng, west, (9, 10)), items_of(rng, east, (9,))])
+    case.wait_done()
+    case.read(m.REG_DROPS, 0, port=0)
+    case.read(m.REG_DROPS, 0, port=1)
+    return [case]
+
+
+def pair_apb_reset():
+    case = Case("pair_apb_reset", PAIR, seed=205)
+    rng = case.rng
+    tables = pair_tables(rng)
+    west, east = tables
+    case.start(list(tables))
+    case.upstream(4000)
+    case.traffic([rounds(rng, table, 1)[:8] for table in tables])
+    case.traffic([[], [entry_item(rng, east, 3, boundary=True)]])
+
+    # APB reset while both copies drain
+    case.blocking(WAIT_OWN, PAIR[1], case.drained(1) - m.RESULTS + 200)
+    case.op(ACTION, ACTION_APB_RESET)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (11, 4, 5, 6, 7, 8)), items_of(rng, east, (4, 5, 6, 7, 8, 9))])
+    case.blocking(ACTION_WAIT)
+
+    case.next_owned = [case.t, case.t]
+    case.traffic([items_of(rng, west, (1, 2)), items_of(rng, east, (1, 2))])
+    wait_drains(case)
+    case.next_owned = [case.t, case.t]
+    case.traffic([[entry_item(rng, west, 12, boundary=True)], items_of(rng, east, (12,))])
+    case.wait_done()
+    for port in range(2):
+        case.read(m.REG_DROPS, 0, port=port, sync=False)
+        case.read(m.REG_CTRL, m.CTRL_ENABLE, port=port)
+    return [case]
+
+
+def pair_config():
+    case = Case("pair_config", PAIR, seed=206)
+    rng = case.rng
+    channels = pick_channels(rng, 64)
+    west = Table.random(rng, channels[:m.ENTRIES], zoom=6)
+    east = Table.random(rng, channels[m.ENTRIES:2 * m.ENTRIES], zoom=19)
+    tables = (west, east)
+    case.start(list(tables))
+
+    # shadow registers of both copies
+    for port, table in enumerate(tables):
+        for entry in range(m.ENTRIES):
+            address = m.REG_TABLE + 4 * entry
+            case.write(address, m.encode_entry(table.channels[entry] ^ 0xA5, entry - 16, False),
+                       port=port, sync=False)
+            case.read(address, port=port, sync=False)
+            case.write(address, 0xFFFFFFFF, port=port, sync=False)
+            case.read(address, port=port, sync=False)
+            case.write(address, table.word(entry), port=port, sync=False)
+            case.read(address, port=port, sync=False)
+        for address in (0x018, 0x0FC, 0x102, 0x160, 0x1FC, 0x200, 0xFFC):
+            case.write(address, 0xFFFFFFFF, port=port, sync=False)
+            case.read(address, 0, port=port, sync=False)
+        for address, value in ((m.REG_INSTANCE, PAIR[port]), (m.REG_ZOOM, table.zoom_word())):
+            case.write(address, 0xFFFFFFFF, port=port, sync=False)
+            case.read(address, port=port, sync=False)
+            case.write(address, value, port=port, sync=False)
+        case.write(m.REG_STATUS, 0xFFFFFFFF, port=port, sync=False)
+        case.read(m.REG_STATUS, port=port, sync=False)
+        case.write(m.REG_DROPS, 0xFFFF, port=port, sync=False)
+        case.read(m.REG_DROPS, 0, port=port, sync=False)
+        case.read(m.REG_CTRL, m.CTRL_ENABLE, port=port)
+
+    # writes in flight and in mid-integration stay in the shadows
+    case.note(9)
+    case.traffic([items_of(rng, west, (4, 0)), items_of(rng, east, (1, 2))])
+    data = west.block(rng, 7)
+    for k in range(16):
+        if k == 8:
+            word = m.encode_entry(west.channels[7], int(west.offsets[7]) - 3)
+            case.write(m.REG_TABLE + 4 * 7, word, port=0, sync=False)
+        gap = max(case.next_owned[0] - case.t, 1) if k == 0 else 0
+        case.beat(m.header(west.channels[7], k), data[k], gap=gap)
+    case.write(m.REG_ZOOM, 0x100 | 2, port=1)
+    case.next_owned = [case.t + COARSE_SPACING, case.t + SLOT]
+    case.traffic([items_of(rng, west, (7, 6, 9)), items_of(rng, east, (19, 2, 3))])
+
+    # new table committed by u_west alone
+    second = Table(list(west.channels), list(west.offsets), list(west.levels), zoom=6)
+    for entry in range(10):
+        second.channels[entry] = channels[2 * m.ENTRIES + entry]
+        second.offsets[entry] = int(rng.integers(-4, 8))
+        second.levels[entry] = second.offsets[entry] + int(rng.integers(1, 4))
+    second.valid[15] = False
+    case.reserve(second.channels)
+    for entry in list(range(10)) + [15]:
+        case.write(m.REG_TABLE + 4 * entry, second.word(entry), port=0, sync=False)
+    case.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_COMMIT, port=0)
+    case.read(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_COMMIT, port=0)
+    case.traffic([[entry_item(rng, west, 11, boundary=True)], items_of(rng, east, (5,))])
+    case.read(m.REG_CTRL, m.CTRL_ENABLE, port=0, sync=False)
+    case.read(m.REG_CTRL, m.CTRL_ENABLE, port=1)
+    east_second = Table(list(east.channels), list(east.offsets), list(east.levels), zoom=2)
+    case.traffic([items_of(rng, second, (0, 15, 6, 7, 1)), items_of(rng, east, (19, 2, 6, 7))])
+    wait_drains(case)
+
+    # zoom moved in u_east, turned off in u_west
+    case.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_COMMIT, port=1)
+    case.write(m.REG_ZOOM, 0, port=0)
+    case.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_COMMIT, port=0)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, second, (6, 2)), [entry_item(rng, east, 8, boundary=True)]])
+    second.zoom = None
+    case.traffic([items_of(rng, second, (0, 3, 4)), items_of(rng, east_second, (2, 19, 2, 0))])
+    wait_drains(case)
+
+    # u_east disabled
+    case.write(m.REG_CTRL, 0, port=1)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, second, (5, 8)), items_of(rng, east_second, (1, 3))])
+    case.send_filler(case.t + SLOT, boundary=True)
+    case.read(m.REG_STATUS, 0, port=1, sync=False)
+    case.read(m.REG_DROPS, 0, port=1)
+    case.wait_drain(0)
+
+    # u_east enabled by soft clear, one channel in two entries
+    third = Table(list(east_second.channels), list(east_second.offsets), list(east_second.levels),
+                  zoom=21)
+    third.channels[21] = third.channels[9]
+    case.write(m.REG_TABLE + 4 * 21, third.word(21), port=1, sync=False)
+    case.write(m.REG_ZOOM, third.zoom_word(), port=1, sync=False)
+    case.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_SOFT_CLEAR, port=1)
+    case.wait_clear(1)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, second, (9, 10)), items_of(rng, third, (9, 21, 0, 19))])
+    case.traffic([[entry_item(rng, second, 12, boundary=True)], items_of(rng, third, (1,))])
+    case.wait_done()
+    case.read(m.REG_DROPS, 0, port=0)
+    case.read(m.REG_DROPS, 0, port=1)
+    return [case]
+
+
+def pair_boundaries():
+    case = Case("pair_boundaries", PAIR, seed=207)
+    rng = case.rng
+    tables = pair_tables(rng)
+    west, east = tables
+    case.start(list(tables))
+    case.note(1)
+    held = m.STATUS_EARLY_BOUNDARY | m.STATUS_SWAP_PENDING | m.STATUS_DRAIN_BUSY
+
+    # parity over consecutive integrations
+    case.traffic([items_of(rng, west, rng.permutation(m.ENTRIES)[:5]),
+                  items_of(rng, east, rng.permutation(m.ENTRIES)[:5])])
+    case.traffic([[entry_item(rng, west, 0, boundary=True)], []])
+    wait_drains(case)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (1, 2)), items_of(rng, east, (1, 2, 3))])
+    case.traffic([[], [entry_item(rng, east, 0, boundary=True)]])
+
+    # early boundary retiring parity 0
+    # Both drains are held at the east port, so both swaps wait for them.
+    case.note(7)
+    case.ready(READY_LOW)
+    case.next_owned = [case.t + SLOT, case.t + 2 * SLOT]
+    case.traffic([items_of(rng, west, (4, 5)), items_of(rng, east, (4, 5))])
+    case.send_filler(case.t + SLOT, boundary=True)
+    case.traffic([items_of(rng, west, (6,)), items_of(rng, east, (6,))])
+    case.read(m.REG_STATUS, held, port=0, sync=False)
+    case.read(m.REG_STATUS, held, port=1)
+    case.write(m.REG_STATUS, m.STATUS_EARLY_BOUNDARY, port=0)
+    case.read(m.REG_STATUS, port=0)
+    case.ready(READY_HIGH)
+    wait_drains(case)
+    wait_drains(case)
+
+    # swap, early boundary and merged boundary
+    case.ready(READY_LOW)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (7,)), items_of(rng, east, (7,))])
+    case.send_filler(case.t + SLOT, boundary=True)
+    case.traffic([items_of(rng, west, (8,)), items_of(rng, east, (8,))])
+    case.send_filler(case.t + SLOT, boundary=True)
+    case.traffic([items_of(rng, west, (9,)), items_of(rng, east, (9,))])
+    case.send_filler(case.t + SLOT, boundary=True)
+    case.read(m.REG_STATUS, held, port=0, sync=False)
+    case.read(m.REG_STATUS, held, port=1)
+    case.write(m.REG_STATUS, m.STATUS_EARLY_BOUNDARY, port=1)
+    case.ready(READY_HIGH)
+    wait_drains(case)
+    wait_drains(case)
+
+    # soft clear of u_west across a boundary
+    # Only u_east swaps, and both tag the next integration with the same parity.
+    case.note(8)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (10, 11, 12)), items_of(rng, east, (10, 11, 12))])
+    case.write(m.REG_CTRL, m.CTRL_ENABLE | m.CTRL_SOFT_CLEAR, port=0)
+    case.send_filler(case.t + 40, boundary=True)
+    case.wait_drain(1)
+    case.wait_clear(0)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (13, 14, west.zoom)), items_of(rng, east, (east.zoom, 13))])
+    case.traffic([[], [entry_item(rng, east, 14, boundary=True)]])
+    wait_drains(case)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (15, 16)), items_of(rng, east, (15, 16))])
+    case.send_filler(case.t + SLOT, boundary=True)
+    case.wait_done()
+    for port in range(2):
+        case.read(m.REG_STATUS, port=port, sync=False)
+        case.read(m.REG_DROPS, port=port)
+    return [case]
+
+
+def pair_backpressure():
+    case = Case("pair_backpressure", PAIR, seed=208)
+    rng = case.rng
+    tables = pair_tables(rng)
+    west, east = tables
+    case.start(list(tables))
+    case.traffic([items_of(rng, table, rng.permutation(m.ENTRIES)[:8]) for table in tables])
+
+    # both drains held at the east port
+    case.ready(READY_LOW)
+    case.upstream(500)
+    case.traffic([[entry_item(rng, west, 0, boundary=True)] + items_of(rng, west, (1, 2)),
+                  items_of(rng, east, (1, 2, 3))])
+    case.wait(300)
+    case.read(m.REG_STATUS, m.STATUS_DRAIN_BUSY, port=0, sync=False)
+    case.read(m.REG_STATUS, m.STATUS_DRAIN_BUSY, port=1)
+
+    # random stalls at both ends
+    case.ready(READY_RANDOM)
+    case.upstream(800, UPSTREAM_RANDOM)
+    wait_drains(case)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (3, west.zoom, 4)), items_of(rng, east, (east.zoom, 4, 5))])
+
+    # held again in mid-drain
+    case.traffic([[], [entry_item(rng, east, 6, boundary=True)]])
+    case.blocking(WAIT_OWN, PAIR[1], case.drained(1) - m.RESULTS + 100)
+    case.ready(READY_LOW)
+    case.wait(2000)
+    case.read(m.REG_STATUS, m.STATUS_DRAIN_BUSY, port=0, sync=False)
+    case.read(m.REG_STATUS, m.STATUS_DRAIN_BUSY, port=1)
+    case.ready(READY_RANDOM)
+    wait_drains(case)
+    case.ready(READY_HIGH)
+    case.wait_done()
+    for port in range(2):
+        case.read(m.REG_DROPS, 0, port=port, sync=False)
+        case.read(m.REG_STATUS, 0, port=port)
+    return [case]
+
+
+def fft_pressure(case, table, entries):
+    """A zoomed burst, then owned beats in most cycles while its FFT runs.
+
+    The beats form bursts cut after 7 to 15 beats by the next beat 0 or by an idle cycle, so
+    ingest holds the staging write port and the FFT's writes wait in its buffer.
+    """
+    rng = case.rng
+    case.burst_at(case.t + 200, *zoomed(case, table))
+    for n in range(14):
+        entry = int(entries[n % len(entries)])
+        data = table.block(rng, entry)
+        length = int(rng.integers(7, 16))
+        idle = int(rng.integers(2)) if n else 1
+        for k in range(length):
+            case.beat(m.header(table.channels[entry], k), data[k], gap=idle if k == 0 else 0)
+    case.wait(1)
+
+
+def pair_malformed():
+    case = Case("pair_malformed", PAIR, seed=209)
+    rng = case.rng
+    tables = pair_tables(rng)
+    west, east = tables
+    case.start(list(tables))
+    gap = 200
+
+    # cut bursts of each copy
+    for port, table in enumerate(tables):
+        cut_bursts(case, table, gap)
+    case.next_owned = [case.t + gap, case.t + gap + SLOT]
+    case.traffic([items_of(rng, table, (9, 10, 11)) for table in tables])
+    case.read(m.REG_DROPS, 7, port=0, sync=False)
+    case.read(m.REG_DROPS, 7, port=1)
+
+    # beat 0 of one copy inside a burst of the other
+    for port, table in enumerate(tables):
+        other = tables[1 - port]
+        data = table.block(rng, 12)
+        for k in range(9):
+            case.beat(m.header(table.channels[12], k), data[k], gap=gap if k == 0 else 0)
+        case.burst(other.channels[12], other.block(rng, 12))
+
+    # staging write port busy while each FFT runs
+    for port, table in enumerate(tables):
+        fft_pressure(case, table, [e for e in range(13, 24) if e != table.zoom][:6])
+    case.wait(gap)
+    case.read(m.REG_DROPS, port=0, sync=False)
+    case.read(m.REG_DROPS, port=1)
+
+    # boundaries inside and at the start of cut bursts
+    data = east.block(rng, 14)
+    for k in range(6):
+        case.beat(m.header(east.channels[14], k), data[k], gap=gap if k == 0 else 0)
+    channel, beats = case.filler()
+    case.burst(channel, beats, boundary=True)
+    wait_drains(case)
+    case.next_owned = [case.t, case.t + SLOT]
+    case.traffic([items_of(rng, west, (15, 16)), items_of(rng, east, (15, 16))])
+    data = west.block(rng, 17)
+    for k in range(4):
+        case.beat(m.header(west.channels[17], k, boundary=True), data[k], gap=gap if k == 0 else 0)
+    case.wait_done()
+    for port in range(2):
+        case.read(m.REG_DROPS, port=port, sync=False)
+    case.sync(0)
+    case.sync(1)
+    return [case]
+
+
+def pair_numerics():
+    scaler = scaler_case("pair_scaler", PAIR, seed=210)
+    tone = tone_case(scaler, "pair_tone", seed=211)
+    return [scaler, tone, numerics_case(tone, "pair_numerics", seed=212)]
+
+
 BUILDERS = [workload, lambda: rate_case("coarse_rate", 102, False),
             lambda: rate_case("zoom_rate", 103, True), core_reset, apb_reset, soft_clear,
             backpressure, malformed, config, numerics, boundaries, pair_workload,
-            soft_clear_pair]
+            soft_clear_pair, pair_zoom, pair_core_reset, pair_apb_reset, pair_config, pair_boundaries,
+            pair_backpressure, pair_malformed, pair_numerics]
 
 
 def main():
