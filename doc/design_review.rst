@@ -1,12 +1,13 @@
 Markethill-FXC design review
 ============================
 
-The plan was reviewed before design work by reviewers who had no part in it,
-each working concrete cases through it. A second reading of the plan against
-the requirements found DR-14 to DR-19. The table keeps each finding that held,
-with the fix now in *Markethill-FXC plan* or *Markethill-FXC interface* and the
-test or run that covers it. Bench runs are named by their ``+test=`` argument
-(``fxc_tb`` unless ``fxc_pair_tb`` is named).
+The plan was reviewed before design work, with concrete cases worked through
+it against the requirements. A second reading of the plan against
+the requirements found DR-14 to DR-19, and the RTL work found DR-20. The table
+keeps each finding that held, with the fix now in *Markethill-FXC plan* or
+*Markethill-FXC interface* and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument (``fxc_tb`` unless ``fxc_pair_tb`` is
+named).
 
 Findings
 --------
@@ -149,6 +150,16 @@ Findings
      - Parity counted beside the stream pipeline, reset only by
        ``core_rst_n``.
      - ``boundaries``; ``fxc_pair_tb`` ``soft_clear_pair``
+
+   * - DR-20
+     - The plan said that coarse bursts every 96 cycles after a zoomed burst
+       lose 12 cycles once. The zoomed burst holds its raw buffer until about
+       cycle 309, so the second coarse burst after it finds no buffer and is
+       dropped.
+     - medium
+     - The plan now states that a zoomed burst takes the place of 304 cycles:
+       the next owned burst comes at least 304 cycles after it.
+     - ``workload`` and ``zoom_rate`` keep that spacing with no drop
 
 Thin margins
 ------------

@@ -82,7 +82,10 @@ separated by any number of idle cycles. Ingest judges every burst at beat 0:
   that arrives inside another burst aborts that burst and is judged as a new
   beat 0. A beat whose index is not 0 outside a burst is ignored.
 
-Dropped and aborted bursts leave no trace in the sums.
+Dropped and aborted bursts leave no trace in the sums. An abort and a refused
+beat 0 in one cycle count 2. The beat 0 that aborts a burst may take that
+burst's raw buffer, but a zoomed beat 0 that aborts a zoomed burst still being
+captured is dropped, since the FFT's input is still busy in that cycle.
 
 Result chain
 ------------
@@ -93,8 +96,9 @@ A beat moves on ``chain_in`` in every cycle in which ``chain_in_valid`` and
 never falls, and tag and data never change, while a beat waits for
 ``chain_out_ready``. The copy sustains one beat a cycle in both directions.
 ``chain_in_ready`` is registered: the copy takes every beat offered in a cycle
-with ``chain_in_ready`` high, and lowers it one cycle after its west buffer
-holds two beats.
+with ``chain_in_ready`` high, and holds it low in every cycle that starts
+with two beats in its west buffer. A copy whose ``chain_out_ready`` stays low
+holds at most five beats.
 
 Upstream beats pass unchanged and in order. Through an idle copy with
 ``chain_out_ready`` high they take 3 cycles. When upstream beats and own
@@ -118,7 +122,9 @@ imaginary sum in ``[31:0]``, both 32-bit two's complement.
 
 Each drain sends 1,440 beats in the order given in *Markethill-FXC plan*,
 section Swap and drain: coarse entries in index order without the zoomed
-entry, then the zoomed entry, then bins 0 to 15, each in baseline order.
+entry, then the zoomed entry, then bins 0 to 15, each in baseline order. With
+no entry zoomed (zoom disabled, an entry of 24 or above, or an entry that is
+not valid) the order is entries 0 to 23, then bins 0 to 15 with zero sums.
 
 Integrations
 ------------
@@ -131,9 +137,10 @@ At a boundary (beat 0 with the boundary bit, ``CTRL.enable`` = 1, banks not
 being cleared) the copy swaps at once if its previous drain has finished. If
 not, ``STATUS.early_boundary`` is set and the swap is pending until that
 drain finishes. While a swap is pending every owned burst is dropped and
-counted. A further boundary while a swap is pending merges with it: the swap
-takes the newer parity, and the integration between the two boundaries sends
-no results. With ``CTRL.enable`` = 0, boundaries are ignored and nothing is
+counted, the boundary burst itself included. A further boundary while a swap is pending merges with it: the
+integration between the two boundaries sends no results. The drained
+integration keeps its own parity, the one the stream held before the first of
+the merged boundaries. With ``CTRL.enable`` = 0, boundaries are ignored and nothing is
 drained.
 
 At each swap, if ``CTRL.commit`` is set, the shadow channel table and zoom
@@ -142,8 +149,9 @@ select are copied into the active ones and ``commit`` is cleared.
 Registers
 ---------
 
-APB3 slave with 12-bit byte addresses and 32-bit registers. Unlisted addresses
-read as 0 and ignore writes, without an error. ``apb_pstrb`` and ``apb_pprot``
+APB3 slave with 12-bit byte addresses and 32-bit registers. Unlisted addresses,
+and addresses whose two low bits are not zero, read as 0 and ignore writes,
+without an error. ``apb_pstrb`` and ``apb_pprot``
 do not exist. Reserved bits read as 0.
 
 ============= ============ ====== =========================================
@@ -168,6 +176,11 @@ Bit   Name             Meaning
 2     ``commit``       write 1 to copy the shadows at the next swap; reads 1
                        until then; writing 0 has no effect
 ===== ================ ======================================================
+
+A soft clear starts one core_clk cycle after its write lands, and
+``STATUS.clearing`` is then 1 for 257 cycles. A write that sets both
+``soft_clear`` and ``commit`` leaves ``commit`` at 0, since the clear copies
+the shadows itself.
 
 ``STATUS``
 
@@ -214,7 +227,10 @@ synchronizer of their own domain. If ``core_rst_n`` rises in core_clk cycle
 ``n``, the core works from cycle ``n + 2``: a beat at ``stream_in`` in cycle
 ``n + 2`` is forwarded, and ``chain_in_ready`` is high from cycle ``n + 3``.
 The same count holds for ``apb_rst_n`` in apb_clk cycles: a transfer whose
-setup cycle is cycle ``n + 2`` is served.
+setup cycle is cycle ``n + 2`` is served. The bridge also watches
+``core_rst_n`` in apb_clk: if it rises in apb_clk cycle ``m``, a transfer whose
+setup cycle is ``m + 2`` or later is served, and an earlier one ends with
+PSLVERR.
 
 ================================ =============================================
 While                            Outcome at the ports

@@ -324,9 +324,12 @@ FFT        (beside)     84 after the last beat 304
 ========== ============ ====================== ========
 
 The zoomed burst starts its slots at the later of cycle 103 and the end of the
-burst ahead of it. A zoomed burst every 304 cycles therefore leaves 100 spare
-lane cycles, and a zoomed burst followed by coarse bursts every 96 cycles loses
-at most 12 cycles once, which the second raw buffer absorbs.
+burst ahead of it, and holds its raw buffer until its last slot, about cycle
+309. A zoomed burst every 304 cycles therefore leaves 100 spare lane cycles.
+In mixed traffic a zoomed burst takes the place of 304 cycles: the owned burst
+after it must arrive at least 304 cycles after its beat 0. Two owned bursts
+within those 304 cycles find both raw buffers taken, and the second is dropped
+and counted.
 
 Swap and drain
 ~~~~~~~~~~~~~~

@@ -46,3 +46,33 @@ Number Mutant                                           Why no port shows it
 
 Not checked: whether the mutant draw at another seed would leave other
 survivors.
+
+Mutants of fxc_pair
+-------------------
+
+The pair's own draw (``signoff run signoff/fxc_pair.toml --only
+mutants,coverage``) caught 21 of 30 with the first two-run bench. With the ten
+runs of ``fxc_pair_tb`` it catches 27 of 30 and 17 of 20, with 99.9% of lines
+and 99.3% of branches. The six survivors, each traced through the runs:
+
+============================================ ==========================================
+Mutant                                       Why no port shows it
+============================================ ==========================================
+Staging read enable stuck at 1               The operand register loads only the word
+                                             read in the cycle before, so extra reads
+                                             change nothing.
+u_east's reset synchronizer first stage      u_east leaves reset one cycle early while
+never reset                                  all its inputs still come from u_west in
+                                             reset; only the end of its 256-cycle clear
+                                             moves by a cycle.
+Reset value of one bank pair's               The full clear follows at once, and the
+``clear_busy`` inverted                      status and drain use pair 0's signals.
+Lane ``valid_align`` stuck at 1              Stray loads are overwritten before the
+                                             next bank update; ``out_valid`` feeds only
+                                             an assertion.
+Drain read stuck on bank 0                   It adds reads of the idle bank; the drain
+                                             data comes from the other one.
+Scheduler tail one cycle shorter             The bank's own address checks guard the
+                                             last word, so only the drain's first
+                                             request can move by a cycle.
+============================================ ==========================================
