@@ -166,7 +166,7 @@ Thin margins
 
 - With the FFT beside the lanes, a zoomed burst holds the lanes for 204 of its
   304 cycles, so the zoom budget is no longer thin. The FFT itself has 100
-  cycles after the burst's last beat is written and the schedule uses 85.
+  cycles after the burst's last beat is written and the FFT uses 90.
 - The row's worst drain (DR-14) leaves 72 cycles of the 6,000.
 - The longest clock route is about 350 um, about 330 ps of insertion against
   the 350 ps cap, so it is checked at the first clock tree.

@@ -212,6 +212,37 @@ Data flow
    cleared in parallel (256 cycles). Owned bursts that arrive meanwhile are
    dropped and counted.
 
+Pipelines
+~~~~~~~~~
+
+================== ===========================================================
+Unit               Stages
+================== ===========================================================
+Stream pipeline    west, middle and east registers; latency 3
+Ingest             beat 0 judged in the west register; scaler register; staging
+                   write, 3 cycles after the beat was at ``stream_in``
+Input scaler       one register; every shift is formed from the sample, the
+                   offset only selects
+Staging            read data one cycle after the read; the operand registers
+                   load it at the next edge
+Zoom FFT           capture of 16 beats; butterfly input select, first and second
+                   half of the 4-point transform, row write into the Z store;
+                   twiddles applied in place by one multiplier pair (carry-save,
+                   then the rounding add); renormalize in two stages (exponent,
+                   then mantissas); a write buffer of 16 entries a SRAM
+MAC lane           1 station select, 2 partial products, 3 conjugate sum and
+                   one-hot shift decode, 4 exponent alignment, 5 integration
+                   with saturation; latency 5
+Accumulator pair   two-entry update queue, read, registered read data,
+                   saturating add, registered write data; a write lands 3
+                   cycles after its read and at most 7 after the update
+Drain              request to all banks of the old set, registered result beat
+Result chain       west buffer of two beats, arbiter register, east register
+                   with a skid; latency 3
+APB bridge         request through two core_clk flops, answer through two
+                   apb_clk flops; ``apb_pready`` by the fourth access cycle
+================== ===========================================================
+
 Bank addresses
 ~~~~~~~~~~~~~~
 
@@ -278,7 +309,7 @@ Staging   96 reads     96            0
 Bank      12           96            84
 ========= ============ ============= ==============
 
-A burst arriving every 96 cycles starts 19 cycles after its beat 0 (one cycle
+A burst arriving every 96 cycles starts 20 cycles after its beat 0 (two cycles
 after its last beat is written) and holds its raw buffer for 96 cycles after
 that, so one buffer is free again before the next burst but one arrives.
 
@@ -292,18 +323,21 @@ cycles, not 96 + 16 + 192:
 Cycles     Event
 ========== ===============================================================
 3-18       beats captured by the FFT as they are written
-19-22      first station (0), stage-1 butterflies ``n2 = 0..3``
-23-26      second station (4), stage 1
-27-30      first station, stage 2 (its Z values are ready 4 cycles after
-           they were formed); its spectra are written from cycle 31
-31-78      stage 1 of the next station alternates with stage 2 of the one
+19-22      first station (0), stage-1 butterflies
+23-26      empty block, while the first station's Z values settle
+27-30      second station (4), stage 1
+31-34      first station, stage 2; its spectra are written from here on
+35-86      stage 1 of the next station alternates with stage 2 of the one
            before, four cycles each
-79-82      last station (7), stage 2
-83-102     last spectra writes (4 bins a butterfly, 1 write a cycle a SRAM)
-103        spectra set complete; the burst may start its slots
+87-90      empty block, then 91-94 the last station (7), stage 2
+95-107     last spectra writes (4 bins a butterfly, 1 write a cycle a SRAM)
+108        spectra set complete (``done``, 90 cycles after the last beat)
+110        the burst may start its slots
 ========== ===============================================================
 
-The FFT uses one butterfly a cycle for 64 cycles. Stations alternate
+The FFT issues one butterfly a cycle in 16 blocks of four, with the two empty
+blocks so that no stage-2 block waits on its own Z values. The twiddles are
+applied in place in the Z store by one multiplier pair. Stations alternate
 between the two staging SRAMs (0, 4, 1, 5, 2, 6, 3, 7), so each SRAM takes
 one masked write a cycle on average. Ingest has priority on the write port;
 an FFT write that meets an ingest write waits in a 16-entry buffer.
@@ -320,12 +354,12 @@ Unit       Per slot     Per burst (6 slots)    Budget
 Lanes      32 of 34     204                    304
 Staging    32 reads     192                    304
 Bank       34 of 34     204                    304
-FFT        (beside)     84 after the last beat 304
+FFT        (beside)     90 after the last beat 304
 ========== ============ ====================== ========
 
-The zoomed burst starts its slots at the later of cycle 103 and the end of the
+The zoomed burst starts its slots at the later of cycle 110 and the end of the
 burst ahead of it, and holds its raw buffer until its last slot, about cycle
-309. A zoomed burst every 304 cycles therefore leaves 100 spare lane cycles.
+314. A zoomed burst every 304 cycles therefore leaves 100 spare lane cycles.
 In mixed traffic a zoomed burst takes the place of 304 cycles: the owned burst
 after it must arrive at least 304 cycles after its beat 0. Two owned bursts
 within those 304 cycles find both raw buffers taken, and the second is dropped
@@ -372,9 +406,9 @@ cycle for 204 cycles. Coarse words of other entries are ready from the swap,
 and the zoomed burst's FFT phase leaves the banks free.
 
 The worst case puts the zoomed bursts of all four copies last, back to back, in
-cycles -64 to -1 before the boundary burst. Copy 0's slots run from cycle 39 to
-243 and copy 3's from 87 to 291. Each copy sends results from cycle 0 until its
-slots start, so the chain idles at most from cycle 87 to 243 (156 cycles), and
+cycles -64 to -1 before the boundary burst. Copy 0's slots run from cycle 46 to
+250 and copy 3's from 94 to 298. Each copy sends results from cycle 0 until its
+slots start, so the chain idles at most from cycle 94 to 250 (156 cycles), and
 the row drains by about 5,760 + 156 + 12 = 5,928 cycles, 72 under the
 6,000-cycle limit.
 
