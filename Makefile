@@ -50,3 +50,9 @@ pair-synth:
 .PHONY: ci
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+# SCAN SHIFT SIMULATION
+.PHONY: scan-sim
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_RESULTS)/3_place.odb \
+		--chains $(FXC_RESULTS)/scan_chains.txt --work build/scan
