@@ -15,6 +15,9 @@ Flow: ``check_setup``          APB outputs without an output delay        the fl
 Flow: macro check              a bank moved onto its neighbour            the flow stopped after macro placement
 Flow: supply check             an open VDD pin                            the flow stopped after the grid
 Flow: placement check          an overlapping cell                        the flow stopped after detailed placement
+``scripts/scan_shift.py``      chain record with two flops of chain 3     exit 1: "FAIL chain 3: ... 2 flops off
+                               swapped; a netlist with one SI pin open    the record"; "FAIL chain 5: ... 259 of
+                                                                          259 bits wrong"
 Unit benches                   a corrupted expected value in each         ``make -f tests/unit/unit.mk
                                                                           unit-negative``: all five fail
 Model unit tests               the model's table lookup reversed          the channel-sharing test failed

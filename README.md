@@ -37,6 +37,7 @@ typical-only SRAM models and are estimates.
 | Mutants caught (fxc) | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | `signoff --only mutants` |
 | Stream and chain port delays | 350 ps | in the SDC; met at placement with ideal clocks | constraints/ |
 | Clock insertion and skew | 350 ps, 250 ps at ports, 80 ps | not built yet | |
+| Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist (`make scan-sim`) | runs/scan-shift.rst |
 | Static IR drop | 0.8% | not run yet | |
 | Routing layers | M1 to M7 | not routed yet | |
 | Liberty views, pair closure | SS, TT, FF within 10 ps | not built yet | |
@@ -47,12 +48,15 @@ Closed: the specification, the NumPy model and its vectors, the full RTL of
 `fxc` and `fxc_pair`, both testbenches (eleven runs on `fxc`, ten on
 `fxc_pair`), the constraints of both modes, the flow of `fxc` through global
 placement with the floorplan, pins, power grid, scan swap and stitch, setup at
-SS after placement, and the synthesis of `fxc_pair` with its early sign-off.
+SS after placement, the scan shift simulation of the placed netlist, and the
+synthesis of `fxc_pair` with its early sign-off.
 Nothing is signed off yet: the full `signoff run` needs the routed design.
 
 Open:
 - Clock tree, routing, GDS, the views (LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC) and the full sign-off run at both levels.
+- The four-state simulation, flat timing of the pair, and the own scripts for
+  insertion, skew, SLVT share and IR that the requirements ask for.
 - The pair's own flow; `fxc_pair` is checked at synthesis only.
 - Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
   unreachable at the ports (runs/mutants.rst).
