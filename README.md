@@ -84,5 +84,7 @@ installs Debian's `python3-pytest`).
 | `make ci` | every CI step, with a closing count |
 | `make synth`, `make floorplan`, `make place` | the flow of `fxc` in build/flow/fxc |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan-sim` | shifts through all nine scan chains of the placed netlist |
+| `make pair-synth` | synthesizes `fxc_pair` with both copies as black boxes |
 | `make -f tests/unit/unit.mk unit` | unit benches of the datapath |
 | `python3 tests/gen_cases.py` | writes the vectors in tests/cases |
