@@ -32,8 +32,8 @@ step vectors bash -c "python3 tests/gen_cases.py > /dev/null && git diff --exit-
 step unit make --no-print-directory -f tests/unit/unit.mk unit
 
 # FUNCTION
-step signoff_fxc_function signoff run signoff/fxc.toml --only lock,design,bench,mutants
-step signoff_pair_function signoff run signoff/fxc_pair.toml --only lock,design,bench,mutants
+step signoff_fxc_function signoff run signoff/fxc.toml --only lock,design,bench,mutants,coverage
+step signoff_pair_function signoff run signoff/fxc_pair.toml --only lock,design,bench,mutants,coverage
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_place make --no-print-directory place NUM_CORES="$NUM_CORES"

@@ -68,9 +68,9 @@ Open:
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 unit tests, the vector check, the unit benches, `signoff run --only
-lock,design,bench,mutants` at both levels, the flow of `fxc` through global
-placement with its own checks, `signoff run --early` on the placed `fxc` and
-on the synthesized `fxc_pair`, and the floorplan check
+lock,design,bench,mutants,coverage` at both levels, the flow of `fxc`
+through global placement with its own checks, `signoff run --early` on the
+placed `fxc` and on the synthesized `fxc_pair`, and the floorplan check
 (`scripts/check_floorplan.py`).
 
 Tools it needs, all used where they are installed: the `signoff` command
