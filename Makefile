@@ -56,3 +56,9 @@ ci:
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_RESULTS)/3_place.odb \
 		--chains $(FXC_RESULTS)/scan_chains.txt --work build/scan
+
+# FOUR-STATE SIMULATION
+.PHONY: four-state
+four-state:
+	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/four_state.py --database $(FXC_RESULTS)/3_place.odb \
+		--work build/four_state

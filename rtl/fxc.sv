@@ -122,7 +122,7 @@ module fxc
   logic                          op_last;
   logic [2:0]                    op_pass;
   logic [LANES-1:0]              lane_valid;
-  logic [LANES-1:0][63:0]        lane_data;
+  logic [2*PAIRS-1:0][63:0]      lane_data;      // odd LANES leaves the last slot at zero
 
   // BANKS
   logic                          upd_valid;
@@ -376,7 +376,7 @@ module fxc
       .upd_valid       (upd_valid),
       .upd_set         (upd_set),
       .upd_addr        (upd_addr),
-      .upd_data        ({lane_data[2*k], 2*k+1 < LANES ? lane_data[2*k+1] : 64'd0}),
+      .upd_data        ({lane_data[2*k], lane_data[2*k+1]}),
       .upd_busy        (upd_busy[k]),
       .drn_valid       (drn_valid),
       .drn_set         (drn_set),
@@ -404,6 +404,10 @@ module fxc
       .out_valid (lane_valid[l]),
       .out_data  (lane_data[l])
     );
+  end
+
+  for (genvar l = LANES; l < 2 * PAIRS; l++) begin : g_no_lane
+    assign lane_data[l] = '0;
   end
 
   // DRAIN

@@ -74,6 +74,7 @@ module fxc_drain
   logic [1:0]                    slot_last;
   logic [1:0][2:0]               slot_final_lane;
   logic [1:0][PAIRS-1:0][127:0]  slot_data;
+  logic [PAIRS-1:0][127:0]       slot_word;
   logic [2:0]                    lane;
   logic [5:0]                    baseline;
   logic                          lane_last;
@@ -253,7 +254,8 @@ module fxc_drain
   // The output register keeps the end of the drain, and with it the swap, close to the flops.
   assign lane_last = lane == slot_final_lane[read_ptr];
   assign baseline = slot_base[read_ptr] + 6'(lane);
-  assign word = slot_data[read_ptr][lane[2:1]];
+  assign slot_word = read_ptr ? slot_data[1] : slot_data[0];
+  assign word = slot_word[lane[2:1]];
 
   always_ff @(posedge clk) begin
     if (rst)            own_valid <= 1'b0;

@@ -16,26 +16,30 @@ package fxc_pkg;
   // Baseline b is the pair (i, j), i <= j, numbered in row order.
   function automatic int station_a(input int baseline);
     int count;
+    int found;
     count = 0;
+    found = 0;
     for (int i = 0; i < STATIONS; i++) begin
       for (int j = i; j < STATIONS; j++) begin
-        if (count == baseline) return i;
+        if (count == baseline) found = i;
         count++;
       end
     end
-    return 0;
+    return found;
   endfunction
 
   function automatic int station_b(input int baseline);
     int count;
+    int found;
     count = 0;
+    found = 0;
     for (int i = 0; i < STATIONS; i++) begin
       for (int j = i; j < STATIONS; j++) begin
-        if (count == baseline) return j;
+        if (count == baseline) found = j;
         count++;
       end
     end
-    return 0;
+    return found;
   endfunction
 
   function automatic int passes(input int lanes);
