@@ -18,6 +18,8 @@ Flow: placement check          an overlapping cell                        the fl
 ``scripts/scan_shift.py``      chain record with two flops of chain 3     exit 1: "FAIL chain 3: ... 2 flops off
                                swapped; a netlist with one SI pin open    the record"; "FAIL chain 5: ... 259 of
                                                                           259 bits wrong"
+``scripts/four_state.py``      RTL with a valid flop's reset removed;     "chain_out_valid is x in core cycle 82";
+                               netlist with a valid or data flop open     1,956 and 338 errors; exit 1
 Unit benches                   a corrupted expected value in each         ``make -f tests/unit/unit.mk
                                                                           unit-negative``: all five fail
 Model unit tests               the model's table lookup reversed          the channel-sharing test failed

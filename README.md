@@ -38,6 +38,7 @@ typical-only SRAM models and are estimates.
 | Stream and chain port delays | 350 ps | in the SDC; met at placement with ideal clocks | constraints/ |
 | Clock insertion and skew | 350 ps, 250 ps at ports, 80 ps | not built yet | |
 | Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist (`make scan-sim`) | runs/scan-shift.rst |
+| Four-state simulation | no control output unknown after reset | RTL and placed netlist pass (`make four-state`) | runs/four-state.rst |
 | Static IR drop | 0.8% | not run yet | |
 | Routing layers | M1 to M7 | not routed yet | |
 | Liberty views, pair closure | SS, TT, FF within 10 ps | not built yet | |
@@ -48,15 +49,16 @@ Closed: the specification, the NumPy model and its vectors, the full RTL of
 `fxc` and `fxc_pair`, both testbenches (eleven runs on `fxc`, ten on
 `fxc_pair`), the constraints of both modes, the flow of `fxc` through global
 placement with the floorplan, pins, power grid, scan swap and stitch, setup at
-SS after placement, the scan shift simulation of the placed netlist, and the
-synthesis of `fxc_pair` with its early sign-off.
+SS after placement, the scan shift and four-state simulations of the placed
+netlist, and the synthesis of `fxc_pair` with its early sign-off.
 Nothing is signed off yet: the full `signoff run` needs the routed design.
 
 Open:
 - Clock tree, routing, GDS, the views (LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC) and the full sign-off run at both levels.
-- The four-state simulation, flat timing of the pair, and the own scripts for
-  insertion, skew, SLVT share and IR that the requirements ask for.
+- Flat timing of the pair, and the own scripts for insertion, skew, SLVT
+  share and IR that the requirements ask for; the scan and four-state
+  simulations must be repeated on the routed netlist.
 - The pair's own flow; `fxc_pair` is checked at synthesis only.
 - Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
   unreachable at the ports (runs/mutants.rst).
@@ -85,6 +87,7 @@ installs Debian's `python3-pytest`).
 | `make synth`, `make floorplan`, `make place` | the flow of `fxc` in build/flow/fxc |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-sim` | shifts through all nine scan chains of the placed netlist |
+| `make four-state` | Icarus from an unknown start, on the RTL and the placed netlist |
 | `make pair-synth` | synthesizes `fxc_pair` with both copies as black boxes |
 | `make -f tests/unit/unit.mk unit` | unit benches of the datapath |
 | `python3 tests/gen_cases.py` | writes the vectors in tests/cases |
