@@ -62,3 +62,21 @@ scan-sim:
 four-state:
 	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/four_state.py --database $(FXC_RESULTS)/3_place.odb \
 		--work build/four_state
+
+# CLOCK TREE AND GLOBAL ROUTE
+# Both run in a work area of their own, from a copy of the placed results, so that the placement
+# that CI checks is never rebuilt or changed here.
+FXC_PLACED := $(FXC_RESULTS)
+FXC_CTS_WORK ?= build/flow-cts
+FXC_CTS_RESULTS = $(FXC_CTS_WORK)/results/asap7/fxc/base
+
+.PHONY: cts grt
+cts grt: FXC_WORK := $(FXC_CTS_WORK)
+
+cts:
+	mkdir -p $(FXC_CTS_RESULTS)
+	cp $(FXC_PLACED)/3_place.odb $(FXC_PLACED)/3_place.sdc $(FXC_CTS_RESULTS)/
+	$(FXC_FLOW) do-cts
+
+grt:
+	$(FXC_FLOW) do-grt

@@ -64,3 +64,20 @@ export POST_DETAIL_PLACE_TCL = $(FXC_ROOT)/flow/fxc/place_check.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FXC_ROOT)/flow/fxc/cts_pre.tcl
+export POST_CTS_TCL = $(FXC_ROOT)/flow/fxc/cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
+	-root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60
+# Timing is repaired in the post-tree hook, after the port registers' window is set and the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FXC_TREE_SDC = $(SDC_FILE)
+export FXC_HOLD_MARGIN = 5
+export FXC_PORT_INSERTION = 250 350
+export FXC_MAX_INSERTION = 350
+export FXC_MAX_SKEW = 80
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FXC_ROOT)/flow/fxc/grt_check.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FXC_ROOT)/flow/fxc/grt_pre.tcl

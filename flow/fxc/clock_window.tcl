@@ -1,0 +1,134 @@
+lassign $::env(FXC_PORT_INSERTION) ::fxc_port_low ::fxc_port_high
+set ::fxc_max_insertion $::env(FXC_MAX_INSERTION)
+set ::fxc_max_skew $::env(FXC_MAX_SKEW)
+
+# PORT REGISTERS
+# A port register has its D or Q on a stream or chain port, directly or through one buffer.
+proc fxc_port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match {stream_*} [$bterm getName]] && ![string match {chain_*} [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ni $nets} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+        if {[[$iterm getMTerm] getName] in {D Q QN}} {
+          dict set registers [$inst getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# INSERTION
+# {register {clock picoseconds pin}}: the latest rising arrival at each flop's clock pin, which is
+# the slow corner's.
+proc fxc_insertion {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    set clocks [get_property $pin clocks]
+    if {$path eq "NULL" || [llength $clocks] != 1} {
+      dict set found [$inst getName] [list "" "" $pin]
+      continue
+    }
+    dict set found [$inst getName] [list [get_name $clocks] [expr {[$path arrival] * 1e12}] $pin]
+  }
+  return $found
+}
+
+# Prints the window and returns the number of misses.
+proc fxc_clock_window_report {label} {
+  set insertion [fxc_insertion]
+  set misses 0
+  puts "Clock window, $label (flops at most $::fxc_max_insertion ps, skew at most $::fxc_max_skew ps,\
+    port registers $::fxc_port_low to $::fxc_port_high ps)"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    dict for {register entry} $insertion {
+      lassign $entry register_clock time
+      if {$register_clock eq $name} { lappend times $time }
+    }
+    if {![llength $times]} continue
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "  %-9s %6d flops  insertion %6.1f to %6.1f ps  skew %5.1f ps" $name [llength $times] \
+      $low $high [expr {$high - $low}]]
+    if {$high > $::fxc_max_insertion || $high - $low > $::fxc_max_skew} { incr misses }
+  }
+  set times {}
+  set outside 0
+  foreach register $::fxc_port_registers {
+    set time [lindex [dict get $insertion $register] 1]
+    if {$time eq ""} {
+      incr outside
+      continue
+    }
+    lappend times $time
+    if {$time < $::fxc_port_low || $time > $::fxc_port_high} { incr outside }
+  }
+  puts [format "  port      %6d flops  insertion %6.1f to %6.1f ps  outside %d" [llength $::fxc_port_registers] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $outside]
+  set unclocked 0
+  dict for {register entry} $insertion {
+    if {[lindex $entry 0] eq ""} { incr unclocked }
+  }
+  if {$unclocked} {
+    puts "  $unclocked flops have no clock"
+  }
+  return [expr {$misses + $outside + $unclocked}]
+}
+
+set ::fxc_port_registers [fxc_port_registers]
+if {![llength $::fxc_port_registers]} {
+  error "no register found on a stream or chain port"
+}
+fxc_clock_window_report as_built
+
+# CORRECTION
+# Port registers early of the window are moved, a leaf net at a time, behind a new buffer on that
+# net. A round adds one buffer level, and the rounds stop once every port register is in. After
+# global routing the window is only measured, with no rounds.
+if {![info exists ::fxc_window_rounds]} {
+  set ::fxc_window_rounds 4
+}
+set added 0
+for {set round 1} {$round <= $::fxc_window_rounds} {incr round} {
+  set insertion [fxc_insertion]
+  set early {}
+  foreach register $::fxc_port_registers {
+    set time [lindex [dict get $insertion $register] 1]
+    if {$time ne "" && $time < $::fxc_port_low} {
+      set pin [lindex [dict get $insertion $register] 2]
+      dict lappend early [$pin net] $pin
+    }
+  }
+  if {![dict size $early]} break
+  dict for {net pins} $early {
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name fxc_window_buffer_$added -net_name fxc_window_net_$added
+    incr added
+  }
+  estimate_parasitics -placement
+}
+puts "Window buffers added: $added"
+
+if {[fxc_clock_window_report "with $added window buffers"]} {
+  error "the clock tree misses the insertion window"
+}

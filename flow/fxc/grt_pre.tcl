@@ -1,0 +1,1 @@
+set ::env(HOLD_SLACK_MARGIN) $::env(FXC_HOLD_MARGIN)
