@@ -16,15 +16,17 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Targets and results
 
-Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst);
-bench, coverage and mutant figures from the runs of this commit's RTL. Placement figures are at SS in the functional mode with scan flops,
-clock gates, 5% OCV, 10% on the SRAMs and ideal clocks; they rest on the
-typical-only SRAM models and are estimates.
+Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst),
+clock-tree and global-route figures from commit 52ae724
+(runs/fxc-cts-*.rst); bench, coverage and mutant figures from the runs of
+this commit's RTL. Placement figures are at SS in the functional mode with
+scan flops, clock gates, 5% OCV, 10% on the SRAMs and ideal clocks; they
+rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
 | core_clk setup at SS | 1.0 ns, WNS >= 0 | +72.1 ps after global placement (TNS 0) | runs/fxc-place-*.rst |
-| Hold at FF | >= 0 | not built yet (no clock tree) | |
+| Hold at FF | >= 0 | -2.3 ps after the first tree, -19.3 ps at global route (repair stalled) | runs/fxc-cts-2.rst, -3.rst |
 | Cells | about 50,000 | 64,245 after placement (LANES = 6; 60,942 logic cells at the first count) | runs/lanes.rst |
 | Starting utilization | 53% | 54% after placement | runs/fxc-place-4.rst |
 | Outline | about 3:2 | 237.6 x 153.36 um (1.55) | flow/fxc/config.mk |
@@ -36,11 +38,11 @@ typical-only SRAM models and are estimates.
 | Line and branch coverage | 90% | 99.9% lines, 98.6% branches | `signoff --only coverage` |
 | Mutants caught (fxc) | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | `signoff --only mutants` |
 | Stream and chain port delays | 350 ps | in the SDC; met at placement with ideal clocks | constraints/ |
-| Clock insertion and skew | 350 ps, 250 ps at ports, 80 ps | not built yet | |
+| Clock insertion and skew | 350 ps, 250 to 350 ps at ports, 80 ps | missed: 301.9 to 374.6 ps; port registers 314.9 to 334.6 ps; skew 72.7 ps | runs/fxc-cts-2.rst |
 | Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist (`make scan-sim`) | runs/scan-shift.rst |
 | Four-state simulation | no control output unknown after reset | RTL and placed netlist pass (`make four-state`) | runs/four-state.rst |
 | Static IR drop | 0.8% | not run yet | |
-| Routing layers | M1 to M7 | not routed yet | |
+| Routing layers | M1 to M7 | global route on M2 to M7 without overflow; not detail-routed | runs/fxc-cts-3.rst |
 | Liberty views, pair closure | SS, TT, FF within 10 ps | not built yet | |
 
 ## What is closed and what is open
@@ -54,7 +56,9 @@ netlist, and the synthesis of `fxc_pair` with its early sign-off.
 Nothing is signed off yet: the full `signoff run` needs the routed design.
 
 Open:
-- Clock tree, routing, GDS, the views (LEF, Liberty at SS, TT and FF,
+- A clock tree within the 350 ps cap (the latest gated branches are about
+  25 ps late), hold repair that converges at global route, detailed routing,
+  GDS, the views (LEF, Liberty at SS, TT and FF,
   netlist, SPEF, SDC) and the full sign-off run at both levels.
 - Flat timing of the pair, and the own scripts for insertion, skew, SLVT
   share and IR that the requirements ask for; the scan and four-state
