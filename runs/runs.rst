@@ -14,6 +14,7 @@ Round Stage reached      WNS (ps)  TNS (ps)    Hold   Overflow   DRC   Area (um2
 2     global placement   -22.6     -985.8      n/a    0.23%      n/a   18,350 (1)    runs/fxc-place-2.rst
 3     global placement   -29.1     -1,441.0    n/a    0.30%      n/a   18,350 (1)    runs/fxc-place-3.rst
 4     global placement   +72.1     0           n/a    0.60%      n/a   18,787        runs/fxc-place-4.rst
+5     global placement   +89.4     0           n/a    0.36%      n/a   18,783        CI run on bcb5b66
 C1    clock tree         -183.1    n/r         stop   n/a        n/a   n/r           runs/fxc-cts-1.rst
 C2    clock tree         -22.2     -274.9      -2.3   n/a        n/a   +5.4% (2)     runs/fxc-cts-2.rst
 G1    global route (3)   -23.5     -376        -19.3  0          n/a   n/r           runs/fxc-cts-3.rst
@@ -23,6 +24,11 @@ G1    global route (3)   -23.5     -376        -19.3  0          n/a   n/r      
 (2) Area added by 14,296 hold buffers, mostly on scan shift paths.
 (3) Stopped by hand after 42 minutes of non-converging hold repair; no
 database was written. n/r: not recorded.
+
+Round 5 is the placement of a clean CI run after the RTL wrote three
+constructs in a form that Icarus reads (65,542 synthesized cells); its
+slack differs from round 4 by synthesis alone. The clock-tree rounds ran on
+round 4's database.
 
 From round C1 on, timing is on the built tree (propagated clocks) at SS for
 setup and FF for hold. The worst setup path of C2 is the core_rst_n bound,
