@@ -25,7 +25,7 @@ rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 ns, WNS >= 0 | +72.1 ps after global placement (TNS 0) | runs/fxc-place-*.rst |
+| core_clk setup at SS | 1.0 ns, WNS >= 0 | +72.1 ps after global placement (TNS 0); +89.4 ps in a clean CI run of the current RTL | runs/runs.rst |
 | Hold at FF | >= 0 | -2.3 ps after the first tree, -19.3 ps at global route (repair stalled) | runs/fxc-cts-2.rst, -3.rst |
 | Cells | about 50,000 | 64,245 after placement (LANES = 6; 60,942 logic cells at the first count) | runs/lanes.rst |
 | Starting utilization | 53% | 54% after placement | runs/fxc-place-4.rst |
@@ -35,8 +35,8 @@ rest on the typical-only SRAM models and are estimates.
 | Burst interval, 400 zoomed bursts | 304 cycles | 304 | `signoff --only bench` |
 | Drain of 5,760 beats | 6,000 cycles | 5,762 | `signoff --only bench` |
 | Stream pass-through latency | 3, equal in every copy | 3 in every run | `signoff --only bench` |
-| Line and branch coverage | 90% | 99.9% lines, 98.6% branches | `signoff --only coverage` |
-| Mutants caught (fxc) | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | `signoff --only mutants` |
+| Line and branch coverage | 90% | fxc 99.9% lines, 98.6% branches; fxc_pair 99.9% and 99.3% | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | `signoff --only mutants` |
 | Stream and chain port delays | 350 ps | in the SDC; met at placement with ideal clocks | constraints/ |
 | Clock insertion and skew | 350 ps, 250 to 350 ps at ports, 80 ps | missed: 301.9 to 374.6 ps; port registers 314.9 to 334.6 ps; skew 72.7 ps | runs/fxc-cts-2.rst |
 | Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist (`make scan-sim`) | runs/scan-shift.rst |
