@@ -63,20 +63,13 @@ four-state:
 	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/four_state.py --database $(FXC_RESULTS)/3_place.odb \
 		--work build/four_state
 
-# CLOCK TREE AND GLOBAL ROUTE
-# Both run in a work area of their own, from a copy of the placed results, so that the placement
-# that CI checks is never rebuilt or changed here.
-FXC_PLACED := $(FXC_RESULTS)
-FXC_CTS_WORK ?= build/flow-cts
-FXC_CTS_RESULTS = $(FXC_CTS_WORK)/results/asap7/fxc/base
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage starts from the database that the one before it saved, so a stage whose own inputs
+# changed is redone with its do- target and the stages after it.
+.PHONY: cts grt route finish gds
+cts grt route finish:
+	$(FXC_FLOW) $@
 
-.PHONY: cts grt
-cts grt: FXC_WORK := $(FXC_CTS_WORK)
+gds: finish
 
-cts:
-	mkdir -p $(FXC_CTS_RESULTS)
-	cp $(FXC_PLACED)/3_place.odb $(FXC_PLACED)/3_place.sdc $(FXC_CTS_RESULTS)/
-	$(FXC_FLOW) do-cts
-
-grt:
-	$(FXC_FLOW) do-grt
+include $(wildcard mk/*.mk)

@@ -482,7 +482,9 @@ shift     1                1                        10 ns
 ========= ================ ======================== ==============
 
 Full scan has eight chains in core_clk and one in apb_clk, stitched by
-location after placement. Every register bank with an enable goes through
+location after placement. The registers behind one clock gate are kept
+together in a chain, so that few shift paths run between a gated and an
+ungated subtree, where the skew between them would need hold buffers. Every register bank with an enable goes through
 ``fxc_clock_gate`` (ICGx1, test enable tied to ``scan_mode``). A register
 with a synchronous reset is gated on (enable or reset), so that reset always
 reaches it. The reset synchronizers are bypassed in ``scan_mode``.
@@ -541,6 +543,13 @@ non-default rule on the upper levels. Each clock gate is placed with its
 registers, and the SRAM clock pins are moved onto the register tree. A
 scripted step after the tree measures the port registers and corrects their
 window with buffers on leaf nets.
+
+Each SRAM is clocked about 100 ps (at SS) ahead of the registers around it.
+Every SRAM input needs 50 ps of hold, while the paths into the SRAMs have
+more than 300 ps of setup slack and the read paths gain what the inputs give.
+Each SRAM clock pin is therefore hung, behind a buffer of its own, on the
+ungated tree net whose arrival is nearest that lead. The lead is not a
+register's insertion, so the targets below leave the SRAM pins out.
 
 ============================ ==============
 Target                       Value

@@ -23,3 +23,10 @@ sdc = ["constraints/fxc_func.sdc", "constraints/fxc_clocks.sdc", "constraints/fx
 [[mode]]
 name = "shift"
 sdc = ["constraints/fxc_shift.sdc", "constraints/fxc_clocks.sdc", "constraints/fxc_ports.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched by location after placement"

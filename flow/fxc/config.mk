@@ -77,7 +77,14 @@ export FXC_HOLD_MARGIN = 5
 export FXC_PORT_INSERTION = 250 350
 export FXC_MAX_INSERTION = 350
 export FXC_MAX_SKEW = 80
+# The SRAM clock pins lead the registers' median arrival at SS by this much (ps).
+export FXC_SRAM_CLOCK_LEAD = 100
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FXC_ROOT)/flow/fxc/grt_check.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FXC_ROOT)/flow/fxc/grt_pre.tcl
+export FXC_HOLD_ITERATIONS = 600
+
+# FINISHING
+# The SRAM models have an abstract and no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*

@@ -2,30 +2,69 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the nearest leaf net of the ungated register tree, so that the SRAM is
-# clocked with the registers around it and not a macro tree's depth ahead of them. Each pin gets a
-# buffer of its own beside it. Hung on the leaf nets directly, the pins slowed those nets to
-# 250 ps of slew.
-proc ungated_leaf_nets {net} {
-  set leaves {}
-  set has_register 0
+# Every SRAM input needs 50 ps of hold, so each SRAM is clocked about FXC_SRAM_CLOCK_LEAD ahead of
+# the registers around it. Its clock pin joins the ungated register tree at the net whose arrival
+# is nearest that target, behind a buffer of its own beside the pin. Clocked with the registers,
+# the SRAM inputs failed hold at FF by up to 148 ps, while those paths have over 300 ps of setup
+# slack to give.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc fxc_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} { return "" }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+proc ungated_tree_nets {net} {
+  set nets [list $net]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      set has_register 1
-    } elseif {[string match {BUF*} [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[ungated_leaf_nets [$output getNet]]
-        }
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} continue
+    if {[string match fxc_sram_clock_buffer* [[$iterm getInst] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+        lappend nets {*}[ungated_tree_nets [$output getNet]]
       }
     }
   }
-  if {$has_register} {
-    lappend leaves $net
+  return $nets
+}
+
+set register_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  set time [fxc_arrival $pin]
+  if {$time ne ""} { lappend register_arrivals $time }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+set sram_buffer_delay 20
+set target [expr {$median - $::env(FXC_SRAM_CLOCK_LEAD) - $sram_buffer_delay}]
+puts [format "SRAM clock target %.1f ps at the tree net, registers' median %.1f ps" $target $median]
+
+# Arrivals are read once, before any pin moves. A query on some tree nets stops on the
+# estimator's state (EST-0104) right after the tree is built, so those nets are left out.
+set candidates {}
+set unread 0
+foreach net [ungated_tree_nets [[$block findBTerm core_clk] getNet]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {[catch {fxc_arrival [get_pins [$driver getName]]} time]} {
+    incr unread
+    continue
   }
-  return $leaves
+  if {$time eq ""} continue
+  lappend candidates [list $net $time {*}[lrange [$driver getAvgXY] 1 2]]
+}
+puts "SRAM clock candidates: [llength $candidates] tree nets read, $unread unread"
+if {![llength $candidates]} {
+  puts "WARNING: no tree arrival could be read, so each SRAM takes the nearest tree net"
+  foreach net [ungated_tree_nets [[$block findBTerm core_clk] getNet]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend candidates [list $net $target {*}[lrange [$driver getAvgXY] 1 2]]
+  }
 }
 
 foreach entry $::fxc_sram_clock_pins {
@@ -33,27 +72,37 @@ foreach entry $::fxc_sram_clock_pins {
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
-  set best_distance 1e12
-  foreach leaf [ungated_leaf_nets [$block findNet $net_name]] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] - x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
+  set best_score 1e12
+  foreach candidate $candidates {
+    lassign $candidate net time x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    # A micrometre of wire costs about as much as 0.3 ps of arrival error.
+    set score [expr {abs($time - $target) + 0.3 * $distance}]
+    if {$score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_time $time
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no leaf net of $net_name to take $inst_name/$pin_name"
+    error "no net of $net_name to take $inst_name/$pin_name"
   }
-  $iterm connect $best
-  insert_buffer -load_pins [get_pins $inst_name/$pin_name] -buffer_cell BUFx16f_ASAP7_75t_SL \
-    -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
-    -buffer_name fxc_sram_clock_buffer -net_name fxc_sram_clock_net
-  puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  # The buffer is made in the database, since insert_buffer on a net just moved stops on the
+  # estimator's state (EST-0104).
+  set name [string map {\\ "" [ _ ] _ . _} $inst_name]_$pin_name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] fxc_sram_clock_buffer_$name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block fxc_sram_clock_net_$name]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+  puts [format "%s/%s on %s, %.1f ps, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+    $best_time $best_distance]
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
@@ -103,11 +152,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Scan shift paths between neighbouring subtrees need about 15,000 hold buffers, more than the
-# stock cap of 20% of the instances, so the cap is raised. The hold margin is set here and not in
-# the configuration, where the floorplan's repair would read it too.
+# The hold margin is set here and not in the configuration, where the floorplan's repair would
+# read it too.
 set ::env(HOLD_SLACK_MARGIN) $::env(FXC_HOLD_MARGIN)
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup
+
+# The platform bars the HB delay cells with every other xp cell. They are freed for hold repair
+# alone.
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_L}]
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -30,7 +30,28 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates moved to their registers: $moved"
 
-# The moved gates overlap their neighbours until they are legalized here.
+# PORT BUFFERS
+# Each port's buffer is moved onto its pin. The block's timing model leaves out the wire between
+# an output buffer and its pin, which was up to 80 ps where the placer had pulled the buffer in.
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {core_clk apb_clk} || [$net getSigType] in {POWER GROUND}} continue
+  set pin [$bterm getBBox]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    incr moved_buffers
+  }
+}
+puts "Port buffers moved to their pins: $moved_buffers"
+
+# The moved gates and buffers overlap their neighbours until they are legalized here.
 detailed_placement
 
 # SRAM CLOCK PINS

@@ -107,7 +107,9 @@ foreach inst [$block getInsts] {
 
 # CHAINS
 # Flops are ordered along a serpentine of 10 um strips from north to south, then cut into equal
-# runs, so each chain covers one compact region.
+# runs, so each chain covers one compact region. The flops behind one clock gate stay together
+# at their centroid, because a shift path between a gated and an ungated subtree sees their
+# whole skew as a hold requirement.
 set strip [expr {10.0 * $dbu}]
 set die_top [[$block getDieArea] yMax]
 set chain_ports {core_clk {0 1 2 3 4 5 6 7} apb_clk {8}}
@@ -115,14 +117,50 @@ set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $record "# chain clock scan_in scan_out flops"
 puts $record "# Each SDFH stores its scan input and drives its inverse, so the bit shifted in is inverted once per flop."
 puts $record "# A flop line gives its position, its name and the inversions between scan_in and its stored value."
-dict for {clock indices} $chain_ports {
-  set ordered {}
-  foreach inst [dict get $domains $clock] {
-    lassign [$inst getLocation] x y
-    set row [expr {int(($die_top - $y) / $strip)}]
-    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+
+proc serpentine_key {x y} {
+  upvar strip strip die_top die_top
+  set row [expr {int(($die_top - $y) / $strip)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+proc clock_gate_of {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $item 2 }]
+  return ""
+}
+
+dict for {clock indices} $chain_ports {
+  set groups {}
+  foreach inst [dict get $domains $clock] {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set ordered {}
+  dict for {gate members} $groups {
+    set keyed {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend keyed [list {*}[serpentine_key $x $y] $inst]
+    }
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    if {$gate eq ""} {
+      foreach item $keyed { lappend ordered [list {*}[lrange $item 0 1] "" 0 [lindex $item 2]] }
+      continue
+    }
+    set centre [serpentine_key [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    set position 0
+    foreach item $keyed { lappend ordered [list {*}$centre $gate [incr position] [lindex $item 2]] }
+  }
+  set ordered [lsort -integer -index 3 $ordered]
+  set ordered [lsort -index 2 $ordered]
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lmap item [lsort -integer -index 0 $ordered] { lindex $item 4 }]
   set count [llength $ordered]
   set chains [llength $indices]
   for {set chain 0} {$chain < $chains} {incr chain} {

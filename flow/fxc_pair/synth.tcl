@@ -14,8 +14,8 @@ setparam -unset LANES -unset PAIRS -unset k -unset l t:fxc
 # PORT BUFFERS
 # Every port but the clocks gets a BUFx4 in the top's margin, so the copies' abutted pins never
 # drive the chip's wiring directly. The clocks enter the top's tree unbuffered.
-iopadmap -bits -inpad BUFx4_ASAP7_75t_L A:Y -outpad BUFx4_ASAP7_75t_L A:Y \
-  $::env(DESIGN_NAME)/w:* $::env(DESIGN_NAME)/w:core_clk $::env(DESIGN_NAME)/w:apb_clk %d
+iopadmap -bits -inpad BUFx4_ASAP7_75t_L Y:A -outpad BUFx4_ASAP7_75t_L A:Y \
+  $::env(DESIGN_NAME)/w:* $::env(DESIGN_NAME)/w:core_clk $::env(DESIGN_NAME)/w:apb_clk %u %d
 
 # MAPPING
 dfflibmap {*}$lib_args
