@@ -52,15 +52,18 @@ ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 # SCAN SHIFT SIMULATION
+# Both simulations read the placed database unless FXC_SIM_ODB names another, such as 6_final.odb.
+FXC_SIM_ODB ?= $(FXC_RESULTS)/3_place.odb
+
 .PHONY: scan-sim
 scan-sim:
-	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_RESULTS)/3_place.odb \
+	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_SIM_ODB) \
 		--chains $(FXC_RESULTS)/scan_chains.txt --work build/scan
 
 # FOUR-STATE SIMULATION
 .PHONY: four-state
 four-state:
-	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/four_state.py --database $(FXC_RESULTS)/3_place.odb \
+	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/four_state.py --database $(FXC_SIM_ODB) \
 		--work build/four_state
 
 # CLOCK TREE, ROUTING AND FINISHING
@@ -71,5 +74,21 @@ cts grt route finish:
 	$(FXC_FLOW) $@
 
 gds: finish
+
+# SIGN-OFF
+# Both levels are rebuilt to GDS, the block's views are written, and the sign-off command and the
+# own checks run on the routed results. Each sign-off run writes to build/signoff/NAME.
+.PHONY: signoff signoff-fxc signoff-pair routed-checks
+signoff: signoff-fxc signoff-pair routed-checks
+
+signoff-fxc: finish
+	signoff run signoff/fxc.toml
+
+signoff-pair: views pair-flow
+	signoff run signoff/fxc_pair.toml
+
+routed-checks: finish views pair-flow
+	$(MAKE) scan-sim four-state FXC_SIM_ODB=$(FXC_RESULTS)/6_final.odb
+	$(MAKE) check-liberty own-checks
 
 include $(wildcard mk/*.mk)

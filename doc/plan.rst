@@ -559,8 +559,10 @@ Insertion at port registers  250 to 350 ps
 Skew                         at most 80 ps
 ============================ ==============
 
-The longest clock route is about 350 um, which reads about 330 ps of
-insertion, so the cap is checked at the first tree.
+Insertion is counted at SS from the block's clock pin to each register's
+clock pin. The delay of the driver outside the pin belongs to the chip's clock
+feed and is left out; with the specification's BUFx4 model on the pin it is
+about 39 ps. The SRAM clock pins are not registers here and keep their lead.
 
 Verification
 ------------

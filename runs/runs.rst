@@ -18,12 +18,18 @@ Round Stage reached      WNS (ps)  TNS (ps)    Hold   Overflow   DRC   Area (um2
 C1    clock tree         -183.1    n/r         stop   n/a        n/a   n/r           runs/fxc-cts-1.rst
 C2    clock tree         -22.2     -274.9      -2.3   n/a        n/a   +5.4% (2)     runs/fxc-cts-2.rst
 G1    global route (3)   -23.5     -376        -19.3  0          n/a   n/r           runs/fxc-cts-3.rst
+C3    clock tree         +0.2      0           +4.6   n/a        n/a   19,357 (4)    runs/fxc-cts-4.rst
+G2    global route       -0.4 (5)  -0.9        +5.0   0          n/a   n/r           runs/fxc-cts-4.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 (1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
 (2) Area added by 14,296 hold buffers, mostly on scan shift paths.
 (3) Stopped by hand after 42 minutes of non-converging hold repair; no
 database was written. n/r: not recorded.
+(4) Before the 1,323 hold buffers (+0.7%) of the stage's repair.
+(5) The bound on ``core_rst_n`` through the reset bypass, which the flow
+times because it leaves ``scan_mode`` free. Every register-to-register path
+meets.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

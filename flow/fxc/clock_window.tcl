@@ -37,9 +37,23 @@ proc fxc_port_registers {} {
 
 # INSERTION
 # {register {clock picoseconds pin}}: the latest rising arrival at each flop's clock pin, which is
-# the slow corner's.
+# the slow corner's, counted from the block's clock pin. The outside driver's delay depends on
+# the chip's clock feed and is not part of the block's insertion. OpenSTA puts it on the net
+# behind the port, so it is taken off as the earliest arrival at a cell on that net.
 proc fxc_insertion {} {
   sta::worst_slack_cmd max
+  set pin_arrival {}
+  foreach clock [all_clocks] {
+    set source [lindex [get_property $clock sources] 0]
+    set earliest ""
+    foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $source]] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins [$iterm getName]] vertices] 0] rise max]
+      if {$path eq "NULL"} continue
+      if {$earliest eq "" || [$path arrival] < $earliest} { set earliest [$path arrival] }
+    }
+    dict set pin_arrival [get_name $clock] [expr {$earliest eq "" ? 0.0 : $earliest}]
+  }
   set found {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -50,7 +64,8 @@ proc fxc_insertion {} {
       dict set found [$inst getName] [list "" "" $pin]
       continue
     }
-    dict set found [$inst getName] [list [get_name $clocks] [expr {[$path arrival] * 1e12}] $pin]
+    set time [expr {([$path arrival] - [dict get $pin_arrival [get_name $clocks]]) * 1e12}]
+    dict set found [$inst getName] [list [get_name $clocks] $time $pin]
   }
   return $found
 }

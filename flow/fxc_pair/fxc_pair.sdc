@@ -2,4 +2,3 @@
 foreach file {fxc_pair_func.sdc fxc_pair_clocks.sdc fxc_pair_ports.sdc} {
   source $::env(FXC_ROOT)/constraints/$file
 }
-source $::env(FXC_ROOT)/flow/fxc_pair/copy_clocks.sdc
