@@ -15,9 +15,12 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
-# The hardened copies; their views come from the fxc flow once it is routed.
+# The hardened copies, with the views that `make views` writes from the routed block.
 [[macro]]
 name = "fxc"
+lef = "build/views/fxc/fxc.lef"
+gds = "build/flow/fxc/results/asap7/fxc/base/6_final.gds"
+lib = { slow = "build/views/fxc/fxc_ss.lib", typical = "build/views/fxc/fxc_tt.lib", fast = "build/views/fxc/fxc_ff.lib" }
 
 # MODES
 [[mode]]
