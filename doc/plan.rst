@@ -571,3 +571,10 @@ The testbench is written from this plan and the interface specification and
 checks bit-exact results against vectors from the model. Its runs and the
 figures it prints are listed in *Markethill-FXC interface*, section
 Verification figures.
+
+RTL freeze
+----------
+
+The RTL (rtl/ and the SRAM models in sim/) is frozen at commit 6794609, the
+RTL of the first routed layout, and the outline with it. A later RTL change
+names the sign-off report, review finding or failing test that needs it.

@@ -25,7 +25,25 @@ Unit benches                   a corrupted expected value in each         ``make
 Model unit tests               the model's table lookup reversed          the channel-sharing test failed
 Vector check in CI             a committed ``tests/cases/scaler`` file    exit 1, with the file named in the diff
                                with one digit changed
+``scripts/clock_insertion.py`` ``stream_out_valid``'s register moved onto "FAIL: 2 port registers outside 250 to
+                               the core_clk root net                      350 ps ... (21.2 ps)", skew 362.2 ps
+``scripts/utilization.py``     start database without both staging SRAMs  "utilization at the start is 48.2%,
+                               and one bank                               outside 52% to 54%"
+``scripts/slvt_share.py``      two of every five LVT cells made SLVT      "41.6% of the cells are SLVT, limit 35%"
+``scripts/stream_latency.py``  RTL copy whose stream pipe lost its middle u_west 2, u_east 2, pair 4 cycles, FAIL
+                               stage
+``scripts/compare_liberty``    a Liberty with one setup arc moved by      "setup of stream_in_valid (rise) to
+                               +20 ps; a removed hold arc; a truncated    core_clk (rise) ... difference +20.0 ps";
+                               file; a renamed cell; a missing file; a    each of the others fails with its own
+                               cut-off sta run; a SPEF without half its   message (``make test-views``, 10 tests)
+                               nets
+LEF check of the views         a LEF without one pin; VSS moved off M7    fails, naming the pin or the layer
 ============================== ========================================== ==========================================
+
+The first four run with ``make own-negative`` on the clock-tree database of
+an earlier round, and the Liberty and LEF cases with ``make test-views``.
+The flat timing script (``make flat-timing``) has no bad-input case of its
+own yet; on a hand-written two-copy top it failed on real hold misses.
 
 The supply check also stopped two real flow runs, on tie cells placed off the
 rows and on unconnected placement buffers, both since fixed in the flow.

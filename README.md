@@ -16,54 +16,60 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 ## Targets and results
 
-Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst),
-clock-tree and global-route figures from commit 52ae724
-(runs/fxc-cts-*.rst); bench, coverage and mutant figures from the runs of
-this commit's RTL. Placement figures are at SS in the functional mode with
-scan flops, clock gates, 5% OCV, 10% on the SRAMs and ideal clocks; they
-rest on the typical-only SRAM models and are estimates.
+Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst).
+Clock-tree and global-route figures come from commit 30800da (round 3,
+runs/fxc-cts-4.rst), whose flow is the current one. Bench, coverage and
+mutant figures come from the runs of this commit's RTL. All timing before
+routing is at SS in the functional mode (FF for hold) with scan flops, clock
+gates, 5% OCV and 10% on the SRAMs; it rests on placement or global-route
+parasitics and the typical-only SRAM models, so every figure is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 ns, WNS >= 0 | +72.1 ps after global placement (TNS 0); +89.4 ps in a clean CI run of the current RTL | runs/runs.rst |
-| Hold at FF | >= 0 | -2.3 ps after the first tree, -19.3 ps at global route (repair stalled) | runs/fxc-cts-2.rst, -3.rst |
-| Cells | about 50,000 | 64,245 after placement (LANES = 6; 60,942 logic cells at the first count) | runs/lanes.rst |
-| Starting utilization | 53% | 54% after placement | runs/fxc-place-4.rst |
+| core_clk setup at SS | 1.0 ns, WNS >= 0 | +0.2 ps after the tree; -0.4 ps on global routes, on the reset bound through the scan bypass only (every register path meets) | runs/fxc-cts-4.rst |
+| Hold at FF | >= 0 | +4.6 ps after the tree (1,323 hold buffers), +5.0 ps on global routes | runs/fxc-cts-4.rst |
+| Cells | about 50,000 | 65,534 synthesized (LANES = 6; 60,942 logic cells at the first count) | runs/lanes.rst |
+| Starting utilization | 53% | 53% at placement, 55% after the tree | runs/fxc-cts-4.rst |
 | Outline | about 3:2 | 237.6 x 153.36 um (1.55) | flow/fxc/config.mk |
-| SLVT share | at most 35% | 0% after placement (LVT only) | runs/fxc-place-*.rst |
+| SLVT share | at most 35% | 2.6% of cells on the clock tree of round 2 | `make check-slvt` |
 | Burst interval, 400 coarse bursts | 96 cycles | 96 | `signoff --only bench` |
 | Burst interval, 400 zoomed bursts | 304 cycles | 304 | `signoff --only bench` |
 | Drain of 5,760 beats | 6,000 cycles | 5,762 | `signoff --only bench` |
-| Stream pass-through latency | 3, equal in every copy | 3 in every run | `signoff --only bench` |
-| Line and branch coverage | 90% | fxc 99.9% lines, 98.6% branches; fxc_pair 99.9% and 99.3% | `signoff --only coverage` |
+| Stream pass-through latency | 3, equal in every copy | 3 in every run; 6 across the pair | `signoff --only bench`, `make check-latency` |
+| Line and branch coverage | 90% | fxc 99.9% lines, 98.6% branches; fxc_pair 99.9% and 99.3% (in CI) | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | `signoff --only mutants` |
-| Stream and chain port delays | 350 ps | in the SDC; met at placement with ideal clocks | constraints/ |
-| Clock insertion and skew | 350 ps, 250 to 350 ps at ports, 80 ps | missed: 301.9 to 374.6 ps; port registers 314.9 to 334.6 ps; skew 72.7 ps | runs/fxc-cts-2.rst |
-| Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist (`make scan-sim`) | runs/scan-shift.rst |
-| Four-state simulation | no control output unknown after reset | RTL and placed netlist pass (`make four-state`) | runs/four-state.rst |
-| Static IR drop | 0.8% | not run yet | |
-| Routing layers | M1 to M7 | global route on M2 to M7 without overflow; not detail-routed | runs/fxc-cts-3.rst |
-| Liberty views, pair closure | SS, TT, FF within 10 ps | not built yet | |
+| Stream and chain port delays | 350 ps | in the SDC, against the registers' mean clock arrival | constraints/ |
+| Clock insertion at every flop | 350 ps from the clock pin | 261.1 to 341.9 ps after the tree; 268.6 to 357.2 ps on global routes (missed) | runs/fxc-cts-4.rst |
+| Insertion at port registers | 250 to 350 ps | 287.1 to 335.7 ps after the tree; 300.3 to 346.2 ps on global routes | runs/fxc-cts-4.rst |
+| Clock skew | 80 ps | 80.8 ps after the tree, 88.6 ps on global routes (missed) | runs/fxc-cts-4.rst |
+| Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist of round 4 (`make scan-sim`) | runs/scan-shift.rst |
+| Four-state simulation | no control output unknown after reset | RTL and placed netlist of round 4 pass (`make four-state`) | runs/four-state.rst |
+| Global route | no overflow | none after two extra iterations, M2 to M7 | runs/fxc-cts-4.rst |
+| Static IR drop | 0.8% in the block, 1.2% in the pair | not run on a routed layout yet | |
+| Liberty views | SS, TT, FF within 10 ps of the block's STA | written; the check failed on clock-to-output arcs of round 2's database (up to 84 ps), since fixed in the flow | `make views check-liberty` |
 
 ## What is closed and what is open
 
 Closed: the specification, the NumPy model and its vectors, the full RTL of
 `fxc` and `fxc_pair`, both testbenches (eleven runs on `fxc`, ten on
-`fxc_pair`), the constraints of both modes, the flow of `fxc` through global
-placement with the floorplan, pins, power grid, scan swap and stitch, setup at
-SS after placement, the scan shift and four-state simulations of the placed
-netlist, and the synthesis of `fxc_pair` with its early sign-off.
-Nothing is signed off yet: the full `signoff run` needs the routed design.
+`fxc_pair`), coverage in CI at both levels, the constraints of both modes,
+and the flow of `fxc` through the clock tree and global route: floorplan,
+pins, power grid, scan swap and stitch, the tree with its SRAM lead and
+port-register window, and timing repair at both corners. The RTL is frozen at
+commit 6794609 (doc/plan.rst, section RTL freeze). Make targets write every
+hand-off view, run the own checks, and run the pair's flow.
 
-Open:
-- A clock tree within the 350 ps cap (the latest gated branches are about
-  25 ps late), hold repair that converges at global route, detailed routing,
-  GDS, the views (LEF, Liberty at SS, TT and FF,
-  netlist, SPEF, SDC) and the full sign-off run at both levels.
-- Flat timing of the pair, and the own scripts for insertion, skew, SLVT
-  share and IR that the requirements ask for; the scan and four-state
-  simulations must be repeated on the routed netlist.
-- The pair's own flow; `fxc_pair` is checked at synthesis only.
+Nothing is signed off yet. Open:
+- Detailed routing, fill and GDS of `fxc`; the first detailed route was
+  still running when these figures were written.
+- The views, the Liberty-versus-STA check and the own checks on the routed
+  block; the scan and four-state simulations of the routed netlist.
+- The pair's GDS with the routed block's views and layout, its flat timing,
+  its drop at the bump array, and its port budgets: with no registers of its
+  own, the pair's ports are timed from its clock pin against the copies'
+  whole clock-to-output arcs (about 665 ps at SS), so its outer ports miss.
+- The full `signoff run` at both levels, with its pending rows.
+- Clock skew (88.6 ps) and insertion (357.2 ps) on global routes.
 - Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
   unreachable at the ports (runs/mutants.rst).
 - The worst case of the row drain (DR-14) rests on the count in the plan; the
@@ -90,8 +96,13 @@ installs Debian's `python3-pytest`).
 | `make ci` | every CI step, with a closing count |
 | `make synth`, `make floorplan`, `make place` | the flow of `fxc` in build/flow/fxc |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make scan-sim` | shifts through all nine scan chains of the placed netlist |
+| `make scan-sim` | shifts through all nine scan chains of the placed netlist (`FXC_SIM_ODB` names another database) |
 | `make four-state` | Icarus from an unknown start, on the RTL and the placed netlist |
 | `make pair-synth` | synthesizes `fxc_pair` with both copies as black boxes |
 | `make -f tests/unit/unit.mk unit` | unit benches of the datapath |
 | `python3 tests/gen_cases.py` | writes the vectors in tests/cases |
+| `make cts`, `make grt`, `make route`, `make finish` | the later stages of `fxc`, each from the database that the stage before saved |
+| `make views`, `make check-liberty` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the routed block in build/views/fxc, and their comparison with the block's own STA |
+| `make own-checks`, `make own-negative` | clock insertion, utilization, SLVT share, stream latency and flat timing of the pair; and the same checks on bad inputs |
+| `make pair-flow`, `make pair-timing`, `make pair-ir` | the pair from synthesis to GDS on the block's views, its timing with either copy 30 ps late, and its drop at the bump array |
+| `make signoff` | both levels to GDS from a clean checkout, the views, `signoff run` at both levels and every own check on the routed results |
