@@ -1,0 +1,27 @@
+# ECO OF THE ROUTED BLOCK
+# The repaired block is a flow variant of its own, which then takes the flow's final report and
+# GDS steps. An empty FXC_ECO_SPEF extracts the input database instead of reading its SPEF.
+FXC_ECO_SOURCE ?= build/flow/fxc/results/asap7/fxc/base
+FXC_ECO_ODB ?= $(FXC_ECO_SOURCE)/6_final.odb
+FXC_ECO_SPEF ?= $(FXC_ECO_SOURCE)/6_final.spef
+FXC_ECO_VARIANT ?= eco
+FXC_ECO_ROUNDS ?= 2
+FXC_ECO_RESULTS = $(FXC_WORK)/results/asap7/fxc/$(FXC_ECO_VARIANT)
+FXC_ECO_FLOW = $(FXC_FLOW) FLOW_VARIANT=$(FXC_ECO_VARIANT)
+
+.PHONY: eco eco-repair eco-finish
+eco:
+	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-finish
+
+eco-repair:
+	rm -f $(addprefix $(FXC_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_0_eco-failed.odb)
+	$(FXC_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fxc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		FXC_ECO_ODB=$(abspath $(FXC_ECO_ODB)) FXC_ECO_SPEF=$(if $(FXC_ECO_SPEF),$(abspath $(FXC_ECO_SPEF))) \
+		FXC_ECO_ROUNDS=$(FXC_ECO_ROUNDS)
+	test -s $(FXC_ECO_RESULTS)/6_1_fill.odb
+
+eco-finish:
+	$(FXC_ECO_FLOW) do-6_report
+	cp $(FXC_ECO_RESULTS)/6_1_fill.sdc $(FXC_ECO_RESULTS)/6_final.sdc
+	$(FXC_ECO_FLOW) do-gds
