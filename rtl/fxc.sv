@@ -520,9 +520,10 @@ module fxc
 
   // INVARIANTS
   // Every lane reports its result in the cycle that the scheduler hands the update to the banks,
-  // and the three banks run in step.
+  // and the three banks run in step. The raw reset also gates the checks, since from an arbitrary
+  // start the synchronized reset is only valid one edge after the raw one.
   always_ff @(posedge core_clk) begin
-    if (!unit_rst) begin
+    if (core_rst_n && !unit_rst) begin
       assert (lane_valid == {LANES{upd_valid}});
       assert (drn_ready == {PAIRS{drn_ready[0]}});
       assert (drn_rdata_valid == {PAIRS{drn_rdata_valid[0]}});

@@ -30,3 +30,23 @@ sdc = ["constraints/fxc_pair_func.sdc", "constraints/fxc_pair_clocks.sdc", "cons
 [[mode]]
 name = "shift"
 sdc = ["constraints/fxc_pair_shift.sdc", "constraints/fxc_pair_clocks.sdc", "constraints/fxc_pair_ports.sdc"]
+
+# CROSSINGS
+# The copies are timed by their Liberty here, so what lies behind their pins is judged at their level.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_west.core_rst_n", "u_east.core_rst_n"]
+reason = "each copy asserts the core reset asynchronously and releases it through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_rst_n"]
+to = ["u_west.apb_rst_n", "u_east.apb_rst_n"]
+reason = "each copy asserts the APB reset asynchronously and releases it through its own synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_west.apb_prdata[17]", "u_west.apb_prdata[18]", "u_west.apb_prdata[21]", "u_west.apb_prdata[23]", "u_west.apb_prdata[24]", "u_west.apb_prdata[27]", "u_west.apb_prdata[28]", "u_west.apb_prdata[29]", "u_west.apb_prdata[31]",
+        "u_east.apb_prdata[17]", "u_east.apb_prdata[18]", "u_east.apb_prdata[21]", "u_east.apb_prdata[23]", "u_east.apb_prdata[24]", "u_east.apb_prdata[27]", "u_east.apb_prdata[28]", "u_east.apb_prdata[29]", "u_east.apb_prdata[31]"]
+reason = "these read-data bits are tied to 0 inside each copy"
