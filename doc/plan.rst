@@ -575,6 +575,9 @@ Verification figures.
 RTL freeze
 ----------
 
-The RTL (rtl/ and the SRAM models in sim/) is frozen at commit 6794609, the
-RTL of the first routed layout, and the outline with it. A later RTL change
-names the sign-off report, review finding or failing test that needs it.
+The RTL (rtl/ and the SRAM models in sim/) is frozen at commit 28d2469, and the
+outline with it. A later RTL change names the sign-off report, review finding
+or failing test that needs it. The one change since the RTL of the first
+routed layout (commit 6794609) gates the block's simulation-only invariant
+checks with the raw reset, because the pair's gate-level simulation from a
+random start failed them; the synthesized logic is the same.

@@ -56,7 +56,7 @@ Closed: the specification, the NumPy model and its vectors, the full RTL of
 and the flow of `fxc` through the clock tree and global route: floorplan,
 pins, power grid, scan swap and stitch, the tree with its SRAM lead and
 port-register window, and timing repair at both corners. The RTL is frozen at
-commit 6794609 (doc/plan.rst, section RTL freeze). Make targets write every
+commit 28d2469 (doc/plan.rst, section RTL freeze). Make targets write every
 hand-off view, run the own checks, and run the pair's flow.
 
 Nothing is signed off yet. Open:
