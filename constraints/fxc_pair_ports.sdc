@@ -8,11 +8,25 @@ set_load $abutted_port_load $abutted_outputs
 source /opt/signoff/sdc.tcl
 
 # STREAM AND RESULT CHAIN
+# Once the tree is built, each edge's ports count from the clock of the copy behind them, so that
+# a timer that sees the copies' registers takes their mean arrival.
 set core_clock [at_mean_arrival core_clk]
-set_input_delay {*}$core_clock -max $abutted_port_delay $abutted_inputs
-set_input_delay {*}$core_clock -min 0 $abutted_inputs
-set_output_delay {*}$core_clock -max $abutted_port_delay $abutted_outputs
-set_output_delay {*}$core_clock -min -60 $abutted_outputs
+set west_clock $core_clock
+set east_clock $core_clock
+if {[llength [get_clocks -quiet core_clk_west]]} {
+  set west_clock [at_mean_arrival core_clk_west]
+  set east_clock [at_mean_arrival core_clk_east]
+}
+set west_inputs [get_ports {stream_in_* chain_in_valid chain_in_tag* chain_in_data*}]
+set west_outputs [get_ports {chain_in_ready}]
+set east_inputs [get_ports {chain_out_ready}]
+set east_outputs [get_ports {stream_out_* chain_out_valid chain_out_tag* chain_out_data*}]
+foreach {clock inputs outputs} [list $west_clock $west_inputs $west_outputs $east_clock $east_inputs $east_outputs] {
+  set_input_delay {*}$clock -max $abutted_port_delay $inputs
+  set_input_delay {*}$clock -min 0 $inputs
+  set_output_delay {*}$clock -max $abutted_port_delay $outputs
+  set_output_delay {*}$clock -min -60 $outputs
+}
 
 # APB OF EACH COPY
 set apb_clock [at_mean_arrival apb_clk]
@@ -26,10 +40,11 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # SCAN
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core_clock -max [expr {0.3 * $core_clk_period}] $core_scan_inputs
-set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max [expr {0.3 * $core_clk_period}] $core_scan_outputs
-set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+# The chains enter at u_west and leave at u_east.
+set_input_delay {*}$west_clock -max [expr {0.3 * $core_clk_period}] $core_scan_inputs
+set_input_delay {*}$west_clock -min 0 $core_scan_inputs
+set_output_delay {*}$east_clock -max [expr {0.3 * $core_clk_period}] $core_scan_outputs
+set_output_delay {*}$east_clock -min 0 $core_scan_outputs
 set_input_delay {*}$apb_clock -max [expr {0.3 * $apb_clk_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb_clock -max [expr {0.3 * $apb_clk_period}] [get_ports {scan_out[8]}]

@@ -73,6 +73,34 @@ What each means:
   edge from a random start, before that reset was valid; the RTL now also
   gates the checks with the raw reset.
 
+Flat timing
+-----------
+
+``make flat-timing`` read both copies' netlist (written from the block's
+global-route database) with its placement-estimated SPEF under each copy,
+and the pair's routed netlist and SPEF, with either copy's clock 30 ps late
+in turn. Its first run failed, for two reasons in the constraints and the
+script rather than the layout. The pair's port budgets counted from
+``core_clk``, whose registers all sit behind the copies' own clocks, so no
+mean arrival was found; each edge's ports now count from the clock of the
+copy behind them. And the block's crossing exceptions named ``core_clk``
+only, so the script now gives them to the copy clocks too. Then::
+
+   corner early    setup_ps  setup_tns_ps   hold_ps  hold_tns_ps
+   SS     u_west       39.1           0.0      19.3           0.0
+   SS     u_east       39.1           0.0      19.3           0.0
+   FF     u_west      305.9           0.0       4.7           0.0
+   FF     u_east      305.9           0.0       4.7           0.0
+   PASS flat timing: setup and hold met at SS and FF with core_clk 30 ps apart in both directions
+
+842 drivers have parasitics that stop at a copy's edge, because OpenSTA does
+not join the top's SPEF to a copy's across its pins; the wire inside the copy
+on those nets is left out.
+
+With the same constraints the sign-off's own timing of the pair reads
+-44.7 ps of output setup (4 endpoints) and -200.8 ps of hold at SS, -151.3 ps
+at FF, on the Liberty views.
+
 The pair's own drop analysis at the bump array read 2.07% on VDD and 2.94%
 on VSS at the node where each copy's current is lumped, and 0.55% and 0.70%
 elsewhere on the grid; the lumped node is not the copies' real spread, so

@@ -1,11 +1,12 @@
-Runs of fxc
-===========
+Runs of fxc and fxc_pair
+========================
 
 One row a run that decided something. Timing is at SS in the functional mode
 with scan flops, clock gates, 5% OCV, 10% on the typical-only SRAM views and
 30 ps uncertainty, with ideal clocks before the tree, so every figure is an
-estimate. Overflow is the global placer's share of overflowed tiles; no run
-has reached global routing, so there is no DRC count yet.
+estimate. Overflow is the global placer's share of overflowed tiles up to
+round 5 and the global router's afterwards. No run of fxc has finished
+detailed routing yet, so it has no DRC count.
 
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 Round Stage reached      WNS (ps)  TNS (ps)    Hold   Overflow   DRC   Area (um2)    Record
@@ -20,6 +21,7 @@ C2    clock tree         -22.2     -274.9      -2.3   n/a        n/a   +5.4% (2)
 G1    global route (3)   -23.5     -376        -19.3  0          n/a   n/r           runs/fxc-cts-3.rst
 C3    clock tree         +0.2      0           +4.6   n/a        n/a   19,357 (4)    runs/fxc-cts-4.rst
 G2    global route       -0.4 (5)  -0.9        +5.0   0          n/a   n/r           runs/fxc-cts-4.rst
+P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 (1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -30,6 +32,9 @@ database was written. n/r: not recorded.
 (5) The bound on ``core_rst_n`` through the reset bypass, which the flow
 times because it leaves ``scan_mode`` free. Every register-to-register path
 meets.
+(6) fxc_pair on stand-in views of the block from round G2; its outer ports'
+budgets count from the clock pin (runs/pair-1.rst). Area includes the two
+copies.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

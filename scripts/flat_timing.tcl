@@ -26,11 +26,23 @@ foreach file $::env(FXC_FLAT_SDC) {
 # The top's SDC leaves out what lies inside the copies, such as the clock crossings and the SRAM
 # derates, since its copies are abstracts there. The block's SDC gives them here, with its clocks
 # left out because the top has defined them on the same ports.
+# The copies' registers run on the top's copy clocks, so the block's exceptions on core_clk are
+# given to those clocks as well.
 rename create_clock top_create_clock
 proc create_clock {args} {}
+rename get_clocks top_get_clocks
+proc get_clocks {args} {
+  set clocks [top_get_clocks {*}$args]
+  if {[lsearch -exact $args core_clk] >= 0} {
+    lappend clocks {*}[top_get_clocks -quiet {core_clk_west core_clk_east}]
+  }
+  return $clocks
+}
 foreach file $::env(FXC_FLAT_BLOCK_SDC) {
   source $file
 }
+rename get_clocks ""
+rename top_get_clocks get_clocks
 rename create_clock ""
 rename top_create_clock create_clock
 set_propagated_clock [all_clocks]

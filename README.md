@@ -45,6 +45,7 @@ parasitics and the typical-only SRAM models, so every figure is an estimate.
 | Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist of round 4 (`make scan-sim`) | runs/scan-shift.rst |
 | Four-state simulation | no control output unknown after reset | RTL and placed netlist of round 4 pass (`make four-state`) | runs/four-state.rst |
 | Global route | no overflow | none after two extra iterations, M2 to M7 | runs/fxc-cts-4.rst |
+| Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | met: +39.1 ps setup at SS, +4.7 ps hold at FF, both directions, on stand-in views of the block | runs/pair-1.rst |
 | Static IR drop | 0.8% in the block, 1.2% in the pair | not run on a routed layout yet | |
 | Liberty views | SS, TT, FF within 10 ps of the block's STA | written; the check failed on clock-to-output arcs of round 2's database (up to 84 ps), since fixed in the flow | `make views check-liberty` |
 
