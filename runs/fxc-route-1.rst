@@ -1,0 +1,55 @@
+fxc detailed route, round 1
+===========================
+
+Detailed routing ran on the global routes of round G2 (runs/fxc-cts-4.rst),
+on eight threads with the flow's stock router settings, signals on M2 to M7.
+This record was written while the router was still working; no routed
+database, DRC count, GDS or extracted timing exists from it yet.
+
+Progress
+--------
+
+=========== ========== ============ ==========
+Pass        Elapsed    Violations   Memory
+=========== ========== ============ ==========
+0           48 min     25,588       23.1 GB
+1           72 min     3,321        24.5 GB
+2           (running)  2,372 at 70%
+=========== ========== ============ ==========
+
+Pin access took 7 minutes more. After the first pass::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    222      0    136      0     22      0      1      0
+   EOL                  0      0   1278      0    193      0    125      0      3      0      4      0      0
+   Metal Spacing       37      0    567      0   1103      0    390      0     49      0     12      0      0
+   Recheck             31      0   5786      0   3406      0    627      0     73      0     14      0      1
+   Short                0      1   2435     71    425     18    289     14     37      8     64      1      1
+   eolKeepOut           0      0   6963      0    640      0    511      0     18      0     12      0      0
+
+and after the second::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     57      0     25      0      2      0
+   EOL                  0    225      0     28      0     26      0      2      0      2
+   Metal Spacing       23     54      0    466      0     59      0     14      0      2
+   Recheck             20    467      0    346      0     43      0      0      0      0
+   Short                0    129      1     66      0     16      0      0      0      0
+   eolKeepOut           0   1008      0    120      0    108      0      6      0      6
+
+Diagnosis so far
+----------------
+
+Most violations are end-of-line and spacing on M2 and M3, the layers that
+global routing filled most (34.5% and 25.9%, against 5.2% on M5 and 0.07% on
+M7), and the router's passes are slow on them. Where the violations sit was not read yet, since the router writes
+its marker file only at the end; the port buffers, which this round moved
+onto their pins along the west and east edges, and the FFT west of centre,
+which overflowed first in round G1, are the places to look.
+
+Next
+----
+
+- Read the marker file of a finished route before changing anything.
+- Judge at global route a higher resource adjustment on M2 and M3, which
+  moves demand to M4 to M6, where usage is low.

@@ -54,23 +54,29 @@ parasitics and the typical-only SRAM models, so every figure is an estimate.
 Closed: the specification, the NumPy model and its vectors, the full RTL of
 `fxc` and `fxc_pair`, both testbenches (eleven runs on `fxc`, ten on
 `fxc_pair`), coverage in CI at both levels, the constraints of both modes,
-and the flow of `fxc` through the clock tree and global route: floorplan,
-pins, power grid, scan swap and stitch, the tree with its SRAM lead and
-port-register window, and timing repair at both corners. The RTL is frozen at
+the flow of `fxc` through the clock tree and global route (floorplan, pins,
+power grid, scan swap and stitch, the tree with its SRAM lead and
+port-register window, timing repair at both corners), and the pair's flow to
+a routed GDS with its chip grid and bump array on stand-in views of the
+block. The RTL is frozen at
 commit 28d2469 (doc/plan.rst, section RTL freeze). Make targets write every
 hand-off view, run the own checks, and run the pair's flow.
 
 Nothing is signed off yet. Open:
-- Detailed routing, fill and GDS of `fxc`; the first detailed route was
-  still running when these figures were written.
+- Detailed routing, fill and GDS of `fxc`. The first detailed route of the
+  current flow took 48 minutes for its first pass (25,588 violations, mostly
+  M2 end-of-line and spacing) and 72 for the second (3,321), and had not
+  ended when this README was written (runs/fxc-route-1.rst).
 - The views, the Liberty-versus-STA check and the own checks on the routed
   block; the scan and four-state simulations of the routed netlist.
-- The pair's GDS with the routed block's views and layout, its flat timing,
-  its drop at the bump array, and its port budgets: with no registers of its
-  own, the pair's ports are timed from its clock pin against the copies'
-  whole clock-to-output arcs (about 665 ps at SS), so its outer ports miss.
-- The full `signoff run` at both levels, with its pending rows.
+- The full `signoff run` of `fxc`, and of `fxc_pair` on the routed block.
+  The pair's run on stand-in views passes 16 checks; its open items are in
+  signoff/pending. Among them, a top without registers of its own has its
+  port budgets counted from its clock pin against the copies' whole
+  clock-to-output arcs, which sign-off cannot see past; the flat timing
+  script, which sees the copies' registers, meets setup and hold.
 - Clock skew (88.6 ps) and insertion (357.2 ps) on global routes.
+- The pair's drop at the bump array with the block's real current spread.
 - Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
   unreachable at the ports (runs/mutants.rst).
 - The worst case of the row drain (DR-14) rests on the count in the plan; the
