@@ -18,8 +18,9 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 
 Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst).
 Clock-tree and global-route figures come from commit 30800da (round 3,
-runs/fxc-cts-4.rst), whose flow is the current one. Bench, coverage and
-mutant figures come from the runs of this commit's RTL. All timing before
+runs/fxc-cts-4.rst), whose flow is the current one. The pair's figures
+come from commit c865c84 on stand-in views of that block (runs/pair-1.rst).
+Bench, coverage and mutant figures come from the runs of this commit's RTL. All timing before
 routing is at SS in the functional mode (FF for hold) with scan flops, clock
 gates, 5% OCV and 10% on the SRAMs; it rests on placement or global-route
 parasitics and the typical-only SRAM models, so every figure is an estimate.
