@@ -107,13 +107,23 @@ Missing RTL          FAIL: /nonexistent/fxc_pkg.sv is missing
 
 Core reset was released in cycle 80, so cycle 82 is the first cycle checked.
 
+Global-route netlist of round 3
+-------------------------------
+
+``make four-state FXC_SIM_ODB=.../5_1_grt.odb`` repeated both runs, the
+netlist one on the globally routed database of clock-tree round 3 with its
+clock tree, SRAM clock buffers and hold buffers::
+
+   PASS RTL from rtl: fxc four-state, 1061 core cycles, 169 stream beats, 450 chain beats, no unknown output
+   PASS netlist build/flow/fxc/results/asap7/fxc/base/5_1_grt.odb: fxc four-state, 1061 core cycles, 169 stream beats, 450 chain beats, no unknown output
+   PASS: 2 runs
+
 Not checked
 -----------
 
 - Delays. Both runs have zero delay, so an X that only a glitch or a late
   clock would bring in is not seen.
-- The clock tree and routing. The netlist is from placement, so the run must
-  be repeated on later netlists.
+- The detail-routed netlist; the run must be repeated on it.
 - The outputs while a reset is low and in the two cycles after, and
   ``scan_mode`` = 1.
 - Own results on the chain. The table is empty, so no burst is owned and no

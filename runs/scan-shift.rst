@@ -91,11 +91,24 @@ Unknown cell      FAIL: iverilog exited with 2
 Note that the swap leaves the port stream correct, so only the flop snapshot
 sees it.
 
+Global-route netlist of round 3
+-------------------------------
+
+``make scan-sim FXC_SIM_ODB=.../5_1_grt.odb`` repeated the run on the
+globally routed database of clock-tree round 3 (runs/fxc-cts-4.rst), whose
+chains keep each clock gate's flops together and whose netlist holds the
+clock tree, the SRAM clock buffers and the hold buffers::
+
+   PASS chain 0: 1538 flops, 259 bits at scan_out[0] and every flop at 16 cycles
+   ...
+   PASS chain 7: 1539 flops, 258 bits at scan_out[7] and every flop at 16 cycles
+   PASS chain 8: 53 flops, 1744 bits at scan_out[8] and every flop at 16 cycles
+   PASS: 9 chains
+
 Not checked
 -----------
 
 - Shift timing. The simulation has no delays, so hold on the shift paths is
   left to static timing in the shift mode.
-- The clock tree. The netlist is from placement, so the run must be repeated
-  after the tree is built and after routing.
+- The detail-routed netlist; the run must be repeated on it.
 - Capture, and the SLVT and RVT models, which this netlist does not use.

@@ -43,8 +43,8 @@ parasitics and the typical-only SRAM models, so every figure is an estimate.
 | Clock insertion at every flop | 350 ps from the clock pin | 261.1 to 341.9 ps after the tree; 268.6 to 357.2 ps on global routes (missed) | runs/fxc-cts-4.rst |
 | Insertion at port registers | 250 to 350 ps | 287.1 to 335.7 ps after the tree; 300.3 to 346.2 ps on global routes | runs/fxc-cts-4.rst |
 | Clock skew | 80 ps | 80.8 ps after the tree, 88.6 ps on global routes (missed) | runs/fxc-cts-4.rst |
-| Scan shift, nine chains | every chain flushes | all nine pass on the placed netlist of round 4 (`make scan-sim`) | runs/scan-shift.rst |
-| Four-state simulation | no control output unknown after reset | RTL and placed netlist of round 4 pass (`make four-state`) | runs/four-state.rst |
+| Scan shift, nine chains | every chain flushes | all nine pass on the global-route netlist of round 3, with its clock tree and hold buffers (`make scan-sim`) | runs/scan-shift.rst |
+| Four-state simulation | no control output unknown after reset | RTL and the global-route netlist of round 3 pass (`make four-state`) | runs/four-state.rst |
 | Global route | no overflow | none after two extra iterations, M2 to M7 | runs/fxc-cts-4.rst |
 | Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | met: +39.1 ps setup at SS, +4.7 ps hold at FF, both directions, on stand-in views of the block | runs/pair-1.rst |
 | Static IR drop | 0.8% in the block, 1.2% in the pair | not run on a routed layout yet | |
@@ -69,7 +69,8 @@ Nothing is signed off yet. Open:
   M2 end-of-line and spacing) and 72 for the second (3,321), and had not
   ended when this README was written (runs/fxc-route-1.rst).
 - The views, the Liberty-versus-STA check and the own checks on the routed
-  block; the scan and four-state simulations of the routed netlist.
+  block; the scan and four-state simulations of the detail-routed netlist
+  (both pass on the global-route netlist).
 - The full `signoff run` of `fxc`, and of `fxc_pair` on the routed block.
   The pair's run on stand-in views passes 16 checks; its open items are in
   signoff/pending. Among them, a top without registers of its own has its
