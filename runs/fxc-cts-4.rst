@@ -121,6 +121,15 @@ The routed clock wires read about 15 ps slower than the M5 estimate at the
 latest flops and 7 ps at the earliest, so the cap is missed by 7.2 ps and the
 skew limit by 8.6 ps.
 
+The project's own check, ``make check-clock`` on the global-route database
+with a placement-estimated SPEF, gives the same figures as the stage (261.1
+to 341.9 ps, ports 287.1 to 335.7 ps) and fails on the skew::
+
+   FAIL: core_clk skew is 80.8 ps, limit 80 ps
+
+The latest flops are the zoom FFT's cells (``u_fft.g_z_row[0]``), behind
+their clock gates.
+
 Open
 ----
 
