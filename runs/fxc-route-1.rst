@@ -14,7 +14,8 @@ Pass        Elapsed    Violations   Memory
 =========== ========== ============ ==========
 0           48 min     25,588       23.1 GB
 1           72 min     3,321        24.5 GB
-2           (running)  2,372 at 70%
+2           53 min     2,186        24.1 GB
+3           (running)
 =========== ========== ============ ==========
 
 Pin access took 7 minutes more. After the first pass::
@@ -27,7 +28,7 @@ Pin access took 7 minutes more. After the first pass::
    Short                0      1   2435     71    425     18    289     14     37      8     64      1      1
    eolKeepOut           0      0   6963      0    640      0    511      0     18      0     12      0      0
 
-and after the second::
+after the second::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
    CutSpcTbl            0      0      0      0     57      0     25      0      2      0
@@ -36,6 +37,16 @@ and after the second::
    Recheck             20    467      0    346      0     43      0      0      0      0
    Short                0    129      1     66      0     16      0      0      0      0
    eolKeepOut           0   1008      0    120      0    108      0      6      0      6
+
+After the third pass::
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0     33      0     15      0      2
+   EOL                  0    165     13      0     13      0      0      0
+   Metal Spacing       15     27    273      0     25      0      6      0
+   Recheck             14    329    238      0     23      0      0      0
+   Short                0     93     34      0      9      0      0      0
+   eolKeepOut           0    750     59      0     50      0      0      0
 
 Diagnosis so far
 ----------------

@@ -66,8 +66,9 @@ hand-off view, run the own checks, and run the pair's flow.
 Nothing is signed off yet. Open:
 - Detailed routing, fill and GDS of `fxc`. The first detailed route of the
   current flow took 48 minutes for its first pass (25,588 violations, mostly
-  M2 end-of-line and spacing) and 72 for the second (3,321), and had not
-  ended when this README was written (runs/fxc-route-1.rst).
+  M2 end-of-line and spacing), 72 for the second (3,321) and 53 for the
+  third (2,186), and had not ended when this README was written
+  (runs/fxc-route-1.rst).
 - The views, the Liberty-versus-STA check and the own checks on the routed
   block; the scan and four-state simulations of the detail-routed netlist
   (both pass on the global-route netlist).
