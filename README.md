@@ -20,8 +20,8 @@ Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst).
 Clock-tree and global-route figures come from commit 30800da (round 3,
 runs/fxc-cts-4.rst), whose flow is the current one. The pair's figures
 come from commit c865c84 on stand-in views of that block (runs/pair-1.rst).
-Bench, coverage and mutant figures come from the runs of this commit's RTL. All timing before
-routing is at SS in the functional mode (FF for hold) with scan flops, clock
+Bench, coverage and mutant figures come from the runs of this commit's RTL
+(a clean CI run of e125578). All timing before routing is at SS in the functional mode (FF for hold) with scan flops, clock
 gates, 5% OCV and 10% on the SRAMs; it rests on placement or global-route
 parasitics and the typical-only SRAM models, so every figure is an estimate.
 
@@ -32,7 +32,7 @@ parasitics and the typical-only SRAM models, so every figure is an estimate.
 | Cells | about 50,000 | 65,534 synthesized (LANES = 6; 60,942 logic cells at the first count) | runs/lanes.rst |
 | Starting utilization | 53% | 53% at placement, 55% after the tree | runs/fxc-cts-4.rst |
 | Outline | about 3:2 | 237.6 x 153.36 um (1.55) | flow/fxc/config.mk |
-| SLVT share | at most 35% | 2.6% of cells on the clock tree of round 2 | `make check-slvt` |
+| SLVT share | at most 35% | 3.2% of cells (5.7% of cell area) on the global-route database of round 3 | `make check-slvt` |
 | Burst interval, 400 coarse bursts | 96 cycles | 96 | `signoff --only bench` |
 | Burst interval, 400 zoomed bursts | 304 cycles | 304 | `signoff --only bench` |
 | Drain of 5,760 beats | 6,000 cycles | 5,762 | `signoff --only bench` |
@@ -59,8 +59,8 @@ the flow of `fxc` through the clock tree and global route (floorplan, pins,
 power grid, scan swap and stitch, the tree with its SRAM lead and
 port-register window, timing repair at both corners), and the pair's flow to
 a routed GDS with its chip grid and bump array on stand-in views of the
-block. The RTL is frozen at
-commit 28d2469 (doc/plan.rst, section RTL freeze). Make targets write every
+block. The RTL is frozen at commit 28d2469 (doc/plan.rst, section RTL
+freeze). Make targets write every
 hand-off view, run the own checks, and run the pair's flow.
 
 Nothing is signed off yet. Open:
