@@ -3,8 +3,8 @@ fxc detailed route, round 1
 
 Detailed routing ran on the global routes of round G2 (runs/fxc-cts-4.rst),
 on eight threads with the flow's stock router settings, signals on M2 to M7.
-This record was written while the router was still working; no routed
-database, DRC count, GDS or extracted timing exists from it yet.
+The router ended with no violation after 3 h 24 min (3 h 36 min with pin
+access), at a peak of 26.7 GB: 464,407 um of wire and 737,708 vias.
 
 Progress
 --------
@@ -15,7 +15,9 @@ Pass        Elapsed    Violations   Memory
 0           48 min     25,588       23.1 GB
 1           72 min     3,321        24.5 GB
 2           53 min     2,186        24.1 GB
-3           (running)
+3           25 min     45           23.9 GB
+4 to 6      2 min      9, 2, 2
+7           3 min      0
 =========== ========== ============ ==========
 
 Pin access took 7 minutes more. After the first pass::
@@ -48,19 +50,19 @@ After the third pass::
    Short                0     93     34      0      9      0      0      0
    eolKeepOut           0    750     59      0     50      0      0      0
 
-Diagnosis so far
-----------------
+Diagnosis
+---------
 
-Most violations are end-of-line and spacing on M2 and M3, the layers that
-global routing filled most (34.5% and 25.9%, against 5.2% on M5 and 0.07% on
-M7), and the router's passes are slow on them. Where the violations sit was not read yet, since the router writes
-its marker file only at the end; the port buffers, which this round moved
-onto their pins along the west and east edges, and the FFT west of centre,
-which overflowed first in round G1, are the places to look.
+The first three passes took 2 h 53 min of the route. Most violations were
+end-of-line and spacing on M2 and M3, the layers that global routing filled
+most (34.5% and 25.9%, against 5.2% on M5 and 0.07% on M7). Where the first
+passes' violations sat was not read, since the router keeps no marker file
+of its intermediate passes.
 
 Next
 ----
 
-- Read the marker file of a finished route before changing anything.
 - Judge at global route a higher resource adjustment on M2 and M3, which
-  moves demand to M4 to M6, where usage is low.
+  moves demand to M4 to M6, where usage is low, to shorten the first passes.
+- Fill, the final report with extracted timing, GDS, the views and the full
+  sign-off run follow from this database.

@@ -5,8 +5,8 @@ One row a run that decided something. Timing is at SS in the functional mode
 with scan flops, clock gates, 5% OCV, 10% on the typical-only SRAM views and
 30 ps uncertainty, with ideal clocks before the tree, so every figure is an
 estimate. Overflow is the global placer's share of overflowed tiles up to
-round 5 and the global router's afterwards. No run of fxc has finished
-detailed routing yet, so it has no DRC count.
+round 5 and the global router's afterwards. DRC is the detailed router's
+own count.
 
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 Round Stage reached      WNS (ps)  TNS (ps)    Hold   Overflow   DRC   Area (um2)    Record
@@ -21,6 +21,7 @@ C2    clock tree         -22.2     -274.9      -2.3   n/a        n/a   +5.4% (2)
 G1    global route (3)   -23.5     -376        -19.3  0          n/a   n/r           runs/fxc-cts-3.rst
 C3    clock tree         +0.2      0           +4.6   n/a        n/a   19,357 (4)    runs/fxc-cts-4.rst
 G2    global route       -0.4 (5)  -0.9        +5.0   0          n/a   n/r           runs/fxc-cts-4.rst
+R1    detailed route     n/r       n/r         n/r    0          0     n/r           runs/fxc-route-1.rst
 P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
