@@ -59,10 +59,26 @@ most (34.5% and 25.9%, against 5.2% on M5 and 0.07% on M7). Where the first
 passes' violations sat was not read, since the router keeps no marker file
 of its intermediate passes.
 
+Final report
+------------
+
+The flow's final report, on parasitics extracted from the routed layout and
+both corners loaded in one session, read::
+
+   tns max -53.86
+   worst slack max -13.97
+
+and a hold miss of -7.35 ps at FF on the output ``stream_out_data[39]``,
+whose -60 ps minimum budget counts from the reference register's clock
+(177.4 ps there, a clock-gated FFT register) while its own register is
+clocked earlier. The worst setup paths were not read before this record was
+written. These are the flow's figures, not the sign-off's, and the ECO stage
+is meant for them.
+
 Next
 ----
 
 - Judge at global route a higher resource adjustment on M2 and M3, which
   moves demand to M4 to M6, where usage is low, to shorten the first passes.
-- Fill, the final report with extracted timing, GDS, the views and the full
-  sign-off run follow from this database.
+- Read the worst setup paths, run the ECO stage, then the views and the
+  full sign-off run.

@@ -47,6 +47,7 @@ parasitics and the typical-only SRAM models, so every figure is an estimate.
 | Four-state simulation | no control output unknown after reset | RTL and the global-route netlist of round 3 pass (`make four-state`) | runs/four-state.rst |
 | Global route | no overflow | none after two extra iterations, M2 to M7 | runs/fxc-cts-4.rst |
 | Detailed route | no violation | none, after 3 h 36 min on eight threads | runs/fxc-route-1.rst |
+| Timing on extracted parasitics | setup and hold >= 0 | flow's final report: setup -13.97 ps (TNS -53.86 ps); hold -7.35 ps at FF on one output port | runs/fxc-route-1.rst |
 | Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | met: +39.1 ps setup at SS, +4.7 ps hold at FF, both directions, on stand-in views of the block | runs/pair-1.rst |
 | Static IR drop | 0.8% in the block, 1.2% in the pair | not run on a routed layout yet | |
 | Liberty views | SS, TT, FF within 10 ps of the block's STA | written; the check failed on clock-to-output arcs of round 2's database (up to 84 ps), since fixed in the flow | `make views check-liberty` |
@@ -65,9 +66,11 @@ freeze). Make targets write every
 hand-off view, run the own checks, and run the pair's flow.
 
 Nothing is signed off yet. Open:
-- Fill, extracted timing and GDS of `fxc`. Its first detailed route ended
-  with no violation after 3 h 36 min, most of it in three passes over M2 and
-  M3 end-of-line and spacing (runs/fxc-route-1.rst).
+- Closure of `fxc` on extracted parasitics (-13.97 ps setup, -7.35 ps hold
+  on one output port in the flow's final report) and its GDS. Its first
+  detailed route ended with no violation after 3 h 36 min, most of it in
+  three passes over M2 and M3 end-of-line and spacing
+  (runs/fxc-route-1.rst).
 - The views, the Liberty-versus-STA check and the own checks on the routed
   block; the scan and four-state simulations of the detail-routed netlist
   (both pass on the global-route netlist).
