@@ -84,6 +84,8 @@ export FXC_SRAM_CLOCK_LEAD = 100
 export POST_GLOBAL_ROUTE_TCL = $(FXC_ROOT)/flow/fxc/grt_check.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FXC_ROOT)/flow/fxc/grt_pre.tcl
 export FXC_HOLD_ITERATIONS = 600
+# Global-route capacity withheld on each layer, in place of the platform's 0.25 on every layer.
+export FXC_GRT_ADJUSTMENTS = M2 0.5 M3 0.45 M4 0.3 M5 0.15 M6 0.2 M7 0.15
 
 # FINISHING
 # The SRAM models have an abstract and no layout, so their cells stay empty in the GDS.

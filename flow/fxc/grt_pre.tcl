@@ -1,5 +1,14 @@
 set ::env(HOLD_SLACK_MARGIN) $::env(FXC_HOLD_MARGIN)
 
+# LAYER ADJUSTMENT
+# The first detailed route spent most of its time on end-of-line and spacing faults on M2 and M3,
+# which the global router had filled to 34.5% and 25.9% while M5 held 5.2% and M7 0.07%. The
+# global router is given less of the lower layers so that it lifts wires onto the upper ones. The
+# values are set here, not in the floorplan, so that the placer keeps the platform's adjustment.
+foreach {layer adjustment} $::env(FXC_GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # TIMING REPAIR
 # The stage's repair is replaced so that hold is repaired after setup, with the HB delay cells
 # freed, and stops after FXC_HOLD_ITERATIONS rounds. An earlier run spent 1,200 rounds on one
