@@ -22,6 +22,8 @@ G1    global route (3)   -23.5     -376        -19.3  0          n/a   n/r      
 C3    clock tree         +0.2      0           +4.6   n/a        n/a   19,357 (4)    runs/fxc-cts-4.rst
 G2    global route       -0.4 (5)  -0.9        +5.0   0          n/a   n/r           runs/fxc-cts-4.rst
 R1    detailed route     n/r       n/r         n/r    0          0     n/r           runs/fxc-route-1.rst
+C4    clock tree         -6.9 (5)  -22.7       +4.95  n/a        n/a   19,354        runs/fxc-cts-5.rst
+G3    global route       -21.8 (5) -667        +4.9   0          n/a   19,487        runs/fxc-cts-5.rst
 P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
@@ -32,7 +34,7 @@ database was written. n/r: not recorded.
 (4) Before the 1,323 hold buffers (+0.7%) of the stage's repair.
 (5) The bound on ``core_rst_n`` through the reset bypass, which the flow
 times because it leaves ``scan_mode`` free. Every register-to-register path
-meets.
+meets (+2.3 ps at worst in round G3).
 (6) fxc_pair on stand-in views of the block from round G2; its outer ports'
 budgets count from the clock pin (runs/pair-1.rst). Area includes the two
 copies.
