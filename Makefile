@@ -14,6 +14,9 @@ FXC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
 	$(if $(FXC_RTL_DIR),FXC_RTL_DIR=$(FXC_RTL_DIR))
 FXC_RESULTS = $(FXC_WORK)/results/asap7/fxc/base
+# The block is handed off from the ECO variant, which is the routed database unchanged where
+# nothing needed repair.
+FXC_HANDOFF = $(FXC_WORK)/results/asap7/fxc/eco
 
 .PHONY: synth floorplan place check-floorplan place-image clean-flow
 synth:
@@ -81,14 +84,14 @@ gds: finish
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
 signoff: signoff-fxc signoff-pair routed-checks
 
-signoff-fxc: finish
+signoff-fxc: eco
 	signoff run signoff/fxc.toml
 
 signoff-pair: views pair-flow
 	signoff run signoff/fxc_pair.toml
 
-routed-checks: finish views pair-flow
-	$(MAKE) scan-sim four-state FXC_SIM_ODB=$(FXC_RESULTS)/6_final.odb
+routed-checks: eco views pair-flow
+	$(MAKE) scan-sim four-state FXC_SIM_ODB=$(FXC_HANDOFF)/6_final.odb
 	$(MAKE) check-liberty own-checks
 
 include $(wildcard mk/*.mk)

@@ -10,7 +10,7 @@ FXC_ECO_RESULTS = $(FXC_WORK)/results/asap7/fxc/$(FXC_ECO_VARIANT)
 FXC_ECO_FLOW = $(FXC_FLOW) FLOW_VARIANT=$(FXC_ECO_VARIANT)
 
 .PHONY: eco eco-repair eco-finish
-eco:
+eco: finish
 	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-finish
 

@@ -1,5 +1,5 @@
 # OWN CHECKS OF THE ROUTED BLOCK AND THE PAIR
-FXC_CHECK_RESULTS ?= build/flow/fxc/results/asap7/fxc/base
+FXC_CHECK_RESULTS ?= $(FXC_HANDOFF)
 FXC_CHECK_ODB ?= $(FXC_CHECK_RESULTS)/6_final.odb
 FXC_CHECK_SPEF ?= $(FXC_CHECK_RESULTS)/6_final.spef
 FXC_CHECK_NETLIST ?= $(FXC_CHECK_RESULTS)/6_final.v
@@ -29,7 +29,7 @@ flat-timing:
 own-checks: check-clock check-utilization check-slvt check-latency flat-timing
 
 # Each test makes a bad input in a temporary folder and passes only if its check fails on it.
-OWN_STAND_IN ?= build/flow-cts/results/asap7/fxc/base
+OWN_STAND_IN ?= build/flow/fxc/results/asap7/fxc/base
 own-negative:
 	FLOW_HOME=$(FLOW_HOME) python3 tests/own/clock_insertion_moved_flop.py --database $(OWN_STAND_IN)/4_cts.odb
 	python3 tests/own/utilization_edited.py --results $(OWN_STAND_IN)

@@ -4,7 +4,7 @@
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 FXC_VIEWS ?= build/views/fxc
-FXC_GDS ?= build/flow/fxc/results/asap7/fxc/base/6_final.gds
+FXC_GDS ?= $(FXC_HANDOFF)/6_final.gds
 PAIR_WORK ?= build/flow/fxc_pair
 PAIR_RESULTS = $(PAIR_WORK)/results/asap7/fxc_pair/base
 
@@ -36,7 +36,7 @@ pair-ir:
 # STAND-IN VIEWS
 # Until fxc is routed, its views are written from the database of its clock tree run.
 PAIR_DEV ?= build/pair-dev
-FXC_STAND_IN_ODB ?= build/flow-cts/results/asap7/fxc/base/4_cts.odb
+FXC_STAND_IN_ODB ?= build/flow/fxc/results/asap7/fxc/base/4_cts.odb
 FXC_LIB_LIST = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/fxc/config.mk WORK_HOME=$(abspath $(PAIR_DEV)) print-$(1)_NLDM_LIB_FILES
 

@@ -1,6 +1,6 @@
 # VIEWS OF FXC
 # FXC_VIEWS_SPEF = placement takes the placement estimate of an unrouted database instead of a SPEF.
-FXC_VIEWS_SOURCE ?= build/flow/fxc/results/asap7/fxc/base
+FXC_VIEWS_SOURCE ?= $(FXC_HANDOFF)
 FXC_VIEWS_ODB ?= $(FXC_VIEWS_SOURCE)/6_final.odb
 FXC_VIEWS_SPEF ?= $(FXC_VIEWS_SOURCE)/6_final.spef
 FXC_VIEWS_DIR ?= build/views/fxc

@@ -3,8 +3,8 @@ design = "designs/fxc.json"
 
 [files]
 synth = "build/flow/fxc/results/asap7/fxc/base/1_2_yosys.v"
-odb = "build/flow/fxc/results/asap7/fxc/base/6_final.odb"
-gds = "build/flow/fxc/results/asap7/fxc/base/6_final.gds"
+odb = "build/flow/fxc/results/asap7/fxc/eco/6_final.odb"
+gds = "build/flow/fxc/results/asap7/fxc/eco/6_final.gds"
 
 # MACROS
 [[macro]]

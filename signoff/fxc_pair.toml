@@ -19,7 +19,7 @@ model = ["sim/fakeregfile_64x64.v"]
 [[macro]]
 name = "fxc"
 lef = "build/views/fxc/fxc.lef"
-gds = "build/flow/fxc/results/asap7/fxc/base/6_final.gds"
+gds = "build/flow/fxc/results/asap7/fxc/eco/6_final.gds"
 lib = { slow = "build/views/fxc/fxc_ss.lib", typical = "build/views/fxc/fxc_tt.lib", fast = "build/views/fxc/fxc_ff.lib" }
 
 # MODES

@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 
 def main():
     parser = argparse.ArgumentParser(description="scripts/clock_insertion.py must fail on a moved port register.")
-    parser.add_argument("--database", default="build/flow-cts/results/asap7/fxc/base/4_cts.odb")
+    parser.add_argument("--database", default="build/flow/fxc/results/asap7/fxc/base/4_cts.odb")
     args = parser.parse_args()
     if not os.path.isfile(args.database):
         sys.exit(f"FAIL: {args.database} is missing")

@@ -26,7 +26,7 @@ print(f"SWAPPED {swapped}")
 
 def main():
     parser = argparse.ArgumentParser(description="scripts/slvt_share.py must fail on an edited database.")
-    parser.add_argument("--database", default="build/flow-cts/results/asap7/fxc/base/4_cts.odb")
+    parser.add_argument("--database", default="build/flow/fxc/results/asap7/fxc/base/4_cts.odb")
     args = parser.parse_args()
     if not os.path.isfile(args.database):
         sys.exit(f"FAIL: {args.database} is missing")

@@ -24,7 +24,7 @@ print(f"REMOVED {len(removed)}")
 
 def main():
     parser = argparse.ArgumentParser(description="scripts/utilization.py must fail on an edited start database.")
-    parser.add_argument("--results", default="build/flow-cts/results/asap7/fxc/base")
+    parser.add_argument("--results", default="build/flow/fxc/results/asap7/fxc/base")
     args = parser.parse_args()
     database = os.path.join(args.results, "4_cts.odb")
     start = os.path.join(args.results, "2_floorplan.odb")
