@@ -1,4 +1,4 @@
-include = "signoff/fxc_pair.limits.toml"
+include = ["signoff/fxc_pair.limits.toml", "signoff/fxc_pair.bumps.toml"]
 design = "designs/fxc_pair.json"
 
 [files]
