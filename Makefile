@@ -35,6 +35,14 @@ place-image:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FXC_PLACED_DEF=$(FXC_RESULTS)/3_place.def \
 		FXC_IMAGE=runs/fxc-place.png klayout -zz -r flow/fxc/place_image.py
 
+# Pictures of the routed block and pair, signal layers only (the pair's also with its grid).
+.PHONY: layout-image
+layout-image:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FXC_IMAGE_GDS=$(FXC_HANDOFF)/6_final.gds \
+		FXC_IMAGE_LAYERS="20 30 40 50 60 70" FXC_IMAGE=runs/fxc-layout.png klayout -zz -r flow/fxc/layout_image.py
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FXC_IMAGE_GDS=$(FXC_PAIR_WORK)/results/asap7/fxc_pair/base/6_final.gds \
+		FXC_IMAGE_LAYERS="20 30 40 50 60 70 80 90" FXC_IMAGE=runs/pair-layout.png klayout -zz -r flow/fxc/layout_image.py
+
 clean-flow:
 	rm -rf $(FXC_WORK)
 
