@@ -35,13 +35,12 @@ place-image:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FXC_PLACED_DEF=$(FXC_RESULTS)/3_place.def \
 		FXC_IMAGE=runs/fxc-place.png klayout -zz -r flow/fxc/place_image.py
 
-# Pictures of the routed block and pair, signal layers only (the pair's also with its grid).
+# Pictures of the routed block and pair, scaled down from the flow's own final picture.
+FXC_IMAGE_SIZE = -resize 640x -colors 64
 .PHONY: layout-image
 layout-image:
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FXC_IMAGE_GDS=$(FXC_HANDOFF)/6_final.gds \
-		FXC_IMAGE_LAYERS="20 30 40 50 60 70" FXC_IMAGE=runs/fxc-layout.png klayout -zz -r flow/fxc/layout_image.py
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FXC_IMAGE_GDS=$(FXC_PAIR_WORK)/results/asap7/fxc_pair/base/6_final.gds \
-		FXC_IMAGE_LAYERS="20 30 40 50 60 70 80 90" FXC_IMAGE=runs/pair-layout.png klayout -zz -r flow/fxc/layout_image.py
+	convert $(FXC_WORK)/reports/asap7/fxc/eco/final_all.webp.png $(FXC_IMAGE_SIZE) runs/fxc-layout.png
+	convert $(FXC_PAIR_WORK)/reports/asap7/fxc_pair/base/final_all.webp.png $(FXC_IMAGE_SIZE) runs/pair-layout.png
 
 clean-flow:
 	rm -rf $(FXC_WORK)
