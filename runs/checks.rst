@@ -40,8 +40,10 @@ Vector check in CI             a committed ``tests/cases/scaler`` file    exit 1
 LEF check of the views         a LEF without one pin; VSS moved off M7    fails, naming the pin or the layer
 ============================== ========================================== ==========================================
 
-The first four run with ``make own-negative`` on the clock-tree database of
-an earlier round, and the Liberty and LEF cases with ``make test-views``.
+The clock insertion, utilization, SLVT and latency cases run with ``make
+own-negative`` on the flow's own clock-tree database; on round 4's they
+failed as listed (insertion 366.6 ps and one port register at 0.0 ps for the
+moved register). The Liberty and LEF cases run with ``make test-views``.
 The flat timing script (``make flat-timing``) has no bad-input case of its
 own yet; on a hand-written two-copy top it failed on real hold misses.
 
