@@ -6,6 +6,7 @@ FXC_ECO_ODB ?= $(FXC_ECO_SOURCE)/6_final.odb
 FXC_ECO_SPEF ?= $(FXC_ECO_SOURCE)/6_final.spef
 FXC_ECO_VARIANT ?= eco
 FXC_ECO_ROUNDS ?= 2
+FXC_ECO_ROUTE_ATTEMPTS ?= 3
 FXC_ECO_RESULTS = $(FXC_WORK)/results/asap7/fxc/$(FXC_ECO_VARIANT)
 FXC_ECO_FLOW = $(FXC_FLOW) FLOW_VARIANT=$(FXC_ECO_VARIANT)
 
@@ -18,7 +19,7 @@ eco-repair:
 	rm -f $(addprefix $(FXC_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_0_eco-failed.odb)
 	$(FXC_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fxc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		FXC_ECO_ODB=$(abspath $(FXC_ECO_ODB)) FXC_ECO_SPEF=$(if $(FXC_ECO_SPEF),$(abspath $(FXC_ECO_SPEF))) \
-		FXC_ECO_ROUNDS=$(FXC_ECO_ROUNDS)
+		FXC_ECO_ROUNDS=$(FXC_ECO_ROUNDS) FXC_ECO_ROUTE_ATTEMPTS=$(FXC_ECO_ROUTE_ATTEMPTS)
 	test -s $(FXC_ECO_RESULTS)/6_1_fill.odb
 
 eco-finish:

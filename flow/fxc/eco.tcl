@@ -29,7 +29,8 @@ set before [fxc_eco_timing before]
 # NOTHING TO REPAIR
 # A database without a negative slack is passed on as it is, byte for byte, so that the variant
 # still ends in a final report and a GDS.
-if {[dict get $before setup_count] == 0 && [dict get $before hold_count] == 0} {
+if {[dict get $before setup_count] == 0 && [dict get $before hold_count] == 0
+    && [dict get $before slew_count] == 0 && [dict get $before cap_count] == 0} {
   fxc_eco_pass_on "no setup or hold violation" $start_time
 }
 
@@ -52,6 +53,9 @@ for {set round 1} {$round <= $::env(FXC_ECO_ROUNDS)} {incr round} {
   # Timing repair
   # The global router tracks every net that the repair and the legalizer touch from here on.
   global_route -start_incremental
+
+  # The routed wires load some nets beyond the slew limit that the global-route estimate met.
+  repair_design_helper
   repair_timing_helper -setup
 
   # The HB delay cells are freed for hold repair alone, as in the flow.
@@ -156,8 +160,30 @@ for {set round 1} {$round <= $::env(FXC_ECO_ROUNDS)} {incr round} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set drc_report $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
-  log_cmd detailed_route -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/eco_maze.log \
-    -verbose 1 {*}$route_args
+
+  # The router can stop on a pin that a new cell left without an access point (DRT-1231), on a
+  # net that the repair did not touch. That net loses its wires too and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      log_cmd detailed_route -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/eco_maze.log \
+        -verbose 1 {*}$route_args
+    } message]
+    set route_messages [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
+    if {$attempt == $::env(FXC_ECO_ROUTE_ATTEMPTS) || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set net [fxc_eco_pin_net $pin]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO round $round attempt $attempt: $pin has no access point, [$net getName] loses its wires"
+    }
+  }
   if {![design_is_routed]} {
     error "ECO routing left unrouted nets"
   }
@@ -174,7 +200,8 @@ for {set round 1} {$round <= $::env(FXC_ECO_ROUNDS)} {incr round} {
   # Timing of the round
   fxc_eco_extract $::env(OBJECTS_DIR)/6_0_eco_$round.spef
   set after [fxc_eco_timing "round $round"]
-  if {[dict get $after setup_count] == 0 && [dict get $after hold_count] == 0} break
+  if {[dict get $after setup_count] == 0 && [dict get $after hold_count] == 0
+      && [dict get $after slew_count] == 0 && [dict get $after cap_count] == 0} break
 }
 
 # FILL

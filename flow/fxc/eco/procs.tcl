@@ -30,6 +30,10 @@ proc fxc_eco_timing {label} {
     puts [format "ECO %s: %s worst slack %.2f ps, total negative slack %.2f ps, %d violating endpoints" \
       $label $check $worst $total $count]
   }
+  dict set summary slew_count [sta::max_slew_violation_count]
+  dict set summary cap_count [sta::max_capacitance_violation_count]
+  puts [format "ECO %s: %d slew and %d capacitance violations" $label \
+    [dict get $summary slew_count] [dict get $summary cap_count]]
   report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1
   report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {fanout cap slew} -digits 1
   return $summary
@@ -59,6 +63,20 @@ proc fxc_eco_nets {} {
     dict set nets [$net getName] [lsort $pins]
   }
   return $nets
+}
+
+# The router prints a pin as INSTANCE/PIN with the instance name as the database holds it.
+proc fxc_eco_pin_net {pin} {
+  set split [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance for the router's pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "ECO: the router's pin $pin is on no net"
+  }
+  return $net
 }
 
 # UNCHANGED RESULT
