@@ -544,6 +544,13 @@ registers, and the SRAM clock pins are moved onto the register tree. A
 scripted step after the tree measures the port registers and corrects their
 window with buffers on leaf nets.
 
+The tree builder balances the branches with chains of delay buffers sized for
+about 20 ps each, but a delay buffer at a shared branch point adds up to 30 ps.
+After the tree, a delay buffer is taken out where its branch ends late of the
+median, and a gated branch that is early of it gets one at its gate. Branches
+with port registers are not delayed, because the input ports' hold counts from
+the mean arrival.
+
 Each SRAM is clocked about 100 ps (at SS) ahead of the registers around it.
 Every SRAM input needs 50 ps of hold, while the paths into the SRAMs have
 more than 300 ps of setup slack and the read paths gain what the inputs give.

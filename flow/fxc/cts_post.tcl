@@ -1,12 +1,5 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-
-# SRAM CLOCK PINS
-# Every SRAM input needs 50 ps of hold, so each SRAM is clocked about FXC_SRAM_CLOCK_LEAD ahead of
-# the registers around it. Its clock pin joins the ungated register tree at the net whose arrival
-# is nearest that target, behind a buffer of its own beside the pin. Clocked with the registers,
-# the SRAM inputs failed hold at FF by up to 148 ps, while those paths have over 300 ps of setup
-# slack to give.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -16,6 +9,166 @@ proc fxc_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
+# BRANCH BALANCE
+# The tree builder evens out its branches with delay buffers and counts each at about 20 ps. Where
+# one drives a shared branch point over a long wire it adds up to 30 ps, so the FFT's Z-store
+# gates, behind three of them, ended 35 ps after the tree's median, and the FFT's output gate,
+# behind none, 30 ps before it. A delay buffer is taken out when its flops are on average late of
+# the median by more than half its delay and none of them would then come before the earliest
+# flop. An early gated branch gets one buffer more at its gate.
+proc fxc_tree_flops {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} { lappend pins [$iterm getName] }
+      continue
+    }
+    if {$output ne "NULL"} { lappend pins {*}[fxc_tree_flops $output] }
+  }
+  return $pins
+}
+
+proc fxc_tree_arrivals {net} {
+  set times {}
+  foreach pin [fxc_tree_flops $net] {
+    dict set times $pin [fxc_arrival [get_pins $pin]]
+  }
+  return $times
+}
+
+proc fxc_buffer_delay {name} {
+  return [expr {[fxc_arrival [get_pins $name/Y]] - [fxc_arrival [get_pins $name/A]]}]
+}
+
+# Only the window script's procedures are read here. Its body runs once the SRAM pins are joined.
+set file [open $::env(FXC_ROOT)/flow/fxc/clock_window.tcl]
+set command ""
+foreach line [split [read $file] \n] {
+  append command $line \n
+  if {![info complete $command]} continue
+  if {[regexp {^\s*proc\s} $command]} { eval $command }
+  set command ""
+}
+close $file
+set port_registers {}
+foreach name [fxc_port_registers] { dict set port_registers $name 1 }
+
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} { lappend delay_buffers [$inst getName] }
+}
+set removed_total 0
+set added 0
+foreach clock [all_clocks] {
+  set root [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+
+  # Late branches
+  for {set round 1} {$round <= 6} {incr round} {
+    set times [fxc_tree_arrivals $root]
+    set sorted [lsort -real [dict values $times]]
+    set earliest [lindex $sorted 0]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    puts [format "Branch balance, %s round %d: flops %.1f to %.1f ps, median %.1f ps" [get_name $clock] \
+      $round $earliest [lindex $sorted end] $median]
+
+    set candidates {}
+    foreach name $delay_buffers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set cone [fxc_tree_flops [[$inst findITerm Y] getNet]]
+      if {![llength $cone] || ![dict exists $times [lindex $cone 0]]} continue
+      set delay [fxc_buffer_delay $name]
+      set cone_times [lmap pin $cone { dict get $times $pin }]
+      set mean [expr {[tcl::mathop::+ {*}$cone_times] / [llength $cone_times]}]
+      if {$mean - $median > $delay / 2 && [tcl::mathfunc::min {*}$cone_times] - $delay >= $earliest} {
+        lappend candidates [list $name [llength $cone] $cone]
+      }
+    }
+
+    # Smallest branches first, and one buffer per branch in a round
+    set claimed {}
+    set removed 0
+    foreach candidate [lsort -integer -index 1 $candidates] {
+      lassign $candidate name size cone
+      if {[dict exists $claimed [lindex $cone 0]]} continue
+      foreach pin $cone { dict set claimed $pin 1 }
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      puts "  $name taken out"
+      incr removed
+    }
+    if {!$removed} break
+    incr removed_total $removed
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+
+  # Early gated branches
+  # Branches with port registers stay early, because the input ports' hold counts from the mean
+  # arrival, and a later port register only needs more hold buffers.
+  set times [fxc_tree_arrivals $root]
+  set sorted [lsort -real [dict values $times]]
+  set latest [lindex $sorted end]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set buffer_delays [lsort -real [lmap name $delay_buffers {
+    if {[$block findInst $name] eq "NULL"} continue
+    fxc_buffer_delay $name
+  }]]
+  set delay [expr {[llength $buffer_delays] ? [lindex $buffer_delays [expr {[llength $buffer_delays] / 2}]] : 20.0}]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set cone [fxc_tree_flops [[$inst findITerm GCLK] getNet]]
+    if {![llength $cone] || ![dict exists $times [lindex $cone 0]]} continue
+    set cone_times [lmap pin $cone { dict get $times $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$cone_times] / [llength $cone_times]}]
+    if {$median - $mean <= $delay / 2 || [tcl::mathfunc::max {*}$cone_times] + $delay > $latest} continue
+    set port 0
+    foreach pin $cone {
+      if {[dict exists $port_registers [string range $pin 0 [string last / $pin]-1]]} { set port 1 }
+    }
+    if {$port} continue
+
+    set clock_pin [$inst findITerm CLK]
+    set tree_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] fxc_gate_delay_buffer_$added]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block fxc_gate_delay_net_$added]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $tree_net
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    puts [format "  %s delayed, flops %.1f ps on average" [$inst getName] $mean]
+    incr added
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+puts "Delay buffers taken out: $removed_total, added at gates: $added"
+
+# SRAM CLOCK PINS
+# Every SRAM input needs 50 ps of hold, so each SRAM is clocked about FXC_SRAM_CLOCK_LEAD ahead of
+# the registers around it. Its clock pin joins the ungated register tree at the net whose arrival
+# is nearest that target, behind a buffer of its own beside the pin. Clocked with the registers,
+# the SRAM inputs failed hold at FF by up to 148 ps, while those paths have over 300 ps of setup
+# slack to give.
 proc ungated_tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
