@@ -59,3 +59,27 @@ n/r: not recorded in round 1. Total wire rose by 0.6% and vias fell by 3.8%.
 M7 stays almost empty, because the clock's non-default rule and the global
 router's choices keep signals below it; the adjustments moved demand to M4
 and M5.
+
+Timing on extracted parasitics
+------------------------------
+
+The flow's final report read setup -29.19 ps (TNS -62.98 ps) and an
+output-port hold miss of -8.68 ps at FF. Unlike round 1, the worst setup path
+is between registers: ``u_fft.step[0]`` fans out through ``place7262``
+(BUFx10, 82 loads), whose far load sees 230 ps of slew and 75 ps of wire,
+to ``u_fft.input_real[1][14]``. It had +2.3 ps on global routes.
+
+``signoff run`` with the timing checks alone, on this database
+(``--only timing``, a configuration that points at the base variant), read::
+
+   FAIL  slack        setup/func/SS: -29.19 ps, u_fft.step[0] to u_fft.input_real[1][14]; 8 endpoints
+                      hold/func/FF: -2.0 ps, scan_in[0] to g_pair[0].u_accum.clear_address[0]/SI
+                      output_hold/func/FF: -5.12 ps, stream_out_data[8]; 13 of 261 endpoints
+   FAIL  electrical   slew/func/SS: 55 pins over 320 ps, worst 386.1 ps at place6073/A
+   FAIL  clocks       slew/func/TT: 61.5 ps against 60 ps at u_drain.g_slot[0].data[114]/CLK, 6 pins
+   PASS  parasitics, corners, exceptions, constrained, sdc
+
+The ECO stage (``make eco``) reads the same setup figure and 57 slew
+violations from its own extraction, so it works on what sign-off sees. The
+clock-pin slew is on two drain leaf nets that span 70 um; the ECO stage does
+not touch the tree, so that item stays open for the next tree round.

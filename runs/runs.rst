@@ -24,6 +24,8 @@ G2    global route       -0.4 (5)  -0.9        +5.0   0          n/a   n/r      
 R1    detailed route     n/r       n/r         n/r    0          0     n/r           runs/fxc-route-1.rst
 C4    clock tree         -6.9 (5)  -22.7       +4.95  n/a        n/a   19,354        runs/fxc-cts-5.rst
 G3    global route       -21.8 (5) -667        +4.9   0          n/a   19,487        runs/fxc-cts-5.rst
+R2    detailed route     -29.2     -63.0       -8.7   0          0     19,487 (7)    runs/fxc-route-2.rst
+C5    clock tree (8)     -27.7 (5) -461        +4.95  n/a        n/a   n/r           runs/fxc-cts-6.rst
 P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
@@ -38,6 +40,12 @@ meets (+2.3 ps at worst in round G3).
 (6) fxc_pair on stand-in views of the block from round G2; its outer ports'
 budgets count from the clock pin (runs/pair-1.rst). Area includes the two
 copies.
+
+(7) At global route; the detailed route adds no cells. Its timing is the
+flow's final report on extracted parasitics, and the worst setup path is
+between registers (``u_fft.step[0]`` to ``u_fft.input_real[1][14]``).
+(8) The tree stage alone, from round 4's placement, with the branch balance
+step; judged on global routes without repair.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its
