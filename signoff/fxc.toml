@@ -1,10 +1,14 @@
 include = "signoff/fxc.limits.toml"
 design = "designs/fxc.json"
 
+# The hand-off is the ECO stage's variant; -D variant=base judges the routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/fxc/results/asap7/fxc/base/1_2_yosys.v"
-odb = "build/flow/fxc/results/asap7/fxc/eco/6_final.odb"
-gds = "build/flow/fxc/results/asap7/fxc/eco/6_final.gds"
+odb = "build/flow/fxc/results/asap7/fxc/$variant/6_final.odb"
+gds = "build/flow/fxc/results/asap7/fxc/$variant/6_final.gds"
 
 # MACROS
 [[macro]]

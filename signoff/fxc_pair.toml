@@ -1,6 +1,10 @@
 include = ["signoff/fxc_pair.limits.toml", "signoff/fxc_pair.bumps.toml"]
 design = "designs/fxc_pair.json"
 
+# The block's hand-off is its ECO variant; -D block_variant=base takes the routed database before it.
+[vars]
+block_variant = "eco"
+
 [files]
 synth = "build/flow/fxc_pair/results/asap7/fxc_pair/base/1_2_yosys.v"
 odb = "build/flow/fxc_pair/results/asap7/fxc_pair/base/6_final.odb"
@@ -19,7 +23,7 @@ model = ["sim/fakeregfile_64x64.v"]
 [[macro]]
 name = "fxc"
 lef = "build/views/fxc/fxc.lef"
-gds = "build/flow/fxc/results/asap7/fxc/eco/6_final.gds"
+gds = "build/flow/fxc/results/asap7/fxc/$block_variant/6_final.gds"
 lib = { slow = "build/views/fxc/fxc_ss.lib", typical = "build/views/fxc/fxc_tt.lib", fast = "build/views/fxc/fxc_ff.lib" }
 
 # MODES
