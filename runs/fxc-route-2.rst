@@ -83,3 +83,22 @@ The ECO stage (``make eco``) reads the same setup figure and 57 slew
 violations from its own extraction, so it works on what sign-off sees. The
 clock-pin slew is on two drain leaf nets that span 70 um; the ECO stage does
 not touch the tree, so that item stays open for the next tree round.
+
+Own checks on the routed database
+---------------------------------
+
+``make check-clock check-utilization check-slvt`` on the base variant with
+its extracted SPEF::
+
+   clock       flops    min_ps    max_ps  skew_ps
+   core_clk    12307     252.5     327.4     74.9
+   apb_clk        55     109.5     119.4      9.9
+   port          531     266.2     293.8
+   PASS clock insertion
+   PASS utilization: 53.6% at the start, within 52% to 54%
+   PASS slvt share: 3.2% of the cells, limit 35%
+
+On extracted parasitics the tree reads 25 ps faster at its latest flops than
+the global router's estimate (352.1 ps), so the cap, the skew limit and the
+port window are all met on the routed block. The latest flops are still the
+FFT's Z-store cells.

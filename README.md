@@ -8,7 +8,7 @@ results a boundary onto the row's result chain. The chip arrays sixteen
 copies by abutment. The macro (`fxc`) is hardened on ASAP7 at 1.0 GHz with
 eight SRAMs; `fxc_pair` is the two-copy abutted top.
 
-![fxc after global placement](runs/fxc-place.png)
+![fxc, detail-routed](runs/fxc-layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the review table is
@@ -17,71 +17,80 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 ## Targets and results
 
 Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst).
-Clock-tree and global-route figures come from commit 30800da (round 3,
-runs/fxc-cts-4.rst), whose flow is the current one. The pair's figures
-come from commit c865c84 on stand-in views of that block (runs/pair-1.rst).
-Bench, coverage and mutant figures come from the runs of this commit's RTL
-(a clean CI run of e125578). All timing before routing is at SS in the functional mode (FF for hold) with scan flops, clock
-gates, 5% OCV and 10% on the SRAMs; it rests on placement or global-route
-parasitics and the typical-only SRAM models, so every figure is an estimate.
+The routed block comes from the flow at commit c0e0dde (round 4:
+runs/fxc-cts-5.rst, runs/fxc-route-2.rst), and its sign-off run from commit
+ae9c872 (runs/fxc-signoff-1.rst), on the routed database before the ECO
+stage. The pair's figures come from the same commit on that block's views
+and GDS (runs/pair-2.rst). Bench, coverage and mutant figures come from the
+sign-off run of the block. Timing is at SS in the functional mode (FF for
+hold) with scan flops, clock gates, 5% OCV and 10% on the typical-only SRAM
+views.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 ns, WNS >= 0 | +0.2 ps after the tree; -0.4 ps on global routes, on the reset bound through the scan bypass only (every register path meets) | runs/fxc-cts-4.rst |
-| Hold at FF | >= 0 | +4.6 ps after the tree (1,323 hold buffers), +5.0 ps on global routes | runs/fxc-cts-4.rst |
-| Cells | about 50,000 | 65,534 synthesized (LANES = 6; 60,942 logic cells at the first count) | runs/lanes.rst |
-| Starting utilization | 53% | 53% at placement, 55% after the tree | runs/fxc-cts-4.rst |
+| core_clk setup at SS | 1.0 ns, WNS >= 0 | -29.19 ps on extracted parasitics (8 endpoints); +2.3 ps between registers on global routes | runs/fxc-signoff-1.rst |
+| Hold at FF | >= 0 | -5.12 ps on 13 outputs, -2.0 ps on one scan input, extracted | runs/fxc-signoff-1.rst |
+| Slew | 320 ps data, 60 ps clock pins at TT | 55 data pins over at SS (386.1 ps), 6 clock pins at 61.5 ps | runs/fxc-signoff-1.rst |
+| Cells | about 50,000 | 65,653 synthesized (LANES = 6; 60,942 logic cells at the first count) | runs/lanes.rst |
+| Starting utilization | 53% | 53.6% (`make check-utilization` on the routed database) | runs/fxc-cts-5.rst |
 | Outline | about 3:2 | 237.6 x 153.36 um (1.55) | flow/fxc/config.mk |
-| SLVT share | at most 35% | 3.2% of cells (5.7% of cell area) on the global-route database of round 3 | `make check-slvt` |
-| Burst interval, 400 coarse bursts | 96 cycles | 96 | `signoff --only bench` |
-| Burst interval, 400 zoomed bursts | 304 cycles | 304 | `signoff --only bench` |
-| Drain of 5,760 beats | 6,000 cycles | 5,762 | `signoff --only bench` |
-| Stream pass-through latency | 3, equal in every copy | 3 in every run; 6 across the pair | `signoff --only bench`, `make check-latency` |
+| SLVT share | at most 35% | 3.2% of cells (5.6% of cell area), routed database | `make check-slvt` |
+| Burst interval, 400 coarse bursts | 96 cycles | 96 | runs/fxc-signoff-1.rst |
+| Burst interval, 400 zoomed bursts | 304 cycles | 304 | runs/fxc-signoff-1.rst |
+| Drain of 5,760 beats | 6,000 cycles | 5,762 | runs/fxc-signoff-1.rst |
+| Stream pass-through latency | 3, equal in every copy | 3 in every run; 6 across the pair | runs/fxc-signoff-1.rst, `make check-latency` |
 | Line and branch coverage | 90% | fxc 99.9% lines, 98.6% branches; fxc_pair 99.9% and 99.3% (in CI) | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | runs/mutants.rst |
 | Stream and chain port delays | 350 ps | in the SDC, against the registers' mean clock arrival | constraints/ |
-| Clock insertion at every flop | 350 ps from the clock pin | 261.1 to 341.9 ps after the tree; 268.6 to 357.2 ps on global routes (missed) | runs/fxc-cts-4.rst |
-| Insertion at port registers | 250 to 350 ps | 287.1 to 335.7 ps after the tree; 300.3 to 346.2 ps on global routes | runs/fxc-cts-4.rst |
-| Clock skew | 80 ps | 80.8 ps after the tree, 88.6 ps on global routes (missed) | runs/fxc-cts-4.rst |
-| Scan shift, nine chains | every chain flushes | all nine pass on the global-route netlist of round 3, with its clock tree and hold buffers (`make scan-sim`) | runs/scan-shift.rst |
+| Clock insertion at every flop | 350 ps from the clock pin | 252.5 to 327.4 ps on extracted parasitics (`make check-clock`) | runs/fxc-route-2.rst |
+| Insertion at port registers | 250 to 350 ps | 266.2 to 293.8 ps, extracted | runs/fxc-route-2.rst |
+| Clock skew | 80 ps | 74.9 ps, extracted | runs/fxc-route-2.rst |
+| Global route | no overflow | none after three extra iterations, M2 to M7 | runs/fxc-cts-5.rst |
+| Detailed route | no violation | none, after 1 h 20 min on ten threads | runs/fxc-route-2.rst |
+| DRC and LVS | clean | pass in the sign-off run (the kit's deck on the windows that sign-off draws; LVS by tracing metal to pins) | runs/fxc-signoff-1.rst |
+| Static IR drop | 0.8% in the block, 1.2% in the pair | block 1.56% (VDD) and 1.58% (VSS); pair 1.55% and 2.01% (missed) | runs/fxc-signoff-1.rst, runs/pair-2.rst |
+| Power | recorded | 84.65 mW at TT on the bench workload | runs/fxc-signoff-1.rst |
+| Liberty views | SS, TT, FF within 10 ps of the block's STA | largest difference 1.44 ps over 1,594 arcs (`make check-liberty`) | runs/pair-2.rst |
+| Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | hold met (+0.6 ps at FF); setup -28.9 ps, the block's own miss before its ECO | runs/pair-2.rst |
+| Scan shift, nine chains | every chain flushes | all nine pass on the global-route netlist of round 3 (`make scan-sim`) | runs/scan-shift.rst |
 | Four-state simulation | no control output unknown after reset | RTL and the global-route netlist of round 3 pass (`make four-state`) | runs/four-state.rst |
-| Global route | no overflow | none after two extra iterations, M2 to M7 | runs/fxc-cts-4.rst |
-| Detailed route | no violation | none, after 3 h 36 min on eight threads | runs/fxc-route-1.rst |
-| Timing on extracted parasitics | setup and hold >= 0 | flow's final report: setup -13.97 ps (TNS -53.86 ps); hold -7.35 ps at FF on one output port | runs/fxc-route-1.rst |
-| Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | met: +39.1 ps setup at SS, +4.7 ps hold at FF, both directions, on stand-in views of the block | runs/pair-1.rst |
-| Static IR drop | 0.8% in the block, 1.2% in the pair | not run on a routed layout yet | |
-| Liberty views | SS, TT, FF within 10 ps of the block's STA | written; the check failed on clock-to-output arcs of round 2's database (up to 84 ps), since fixed in the flow | `make views check-liberty` |
 
 ## What is closed and what is open
 
 Closed: the specification, the NumPy model and its vectors, the full RTL of
 `fxc` and `fxc_pair`, both testbenches (eleven runs on `fxc`, ten on
 `fxc_pair`), coverage in CI at both levels, the constraints of both modes,
-the flow of `fxc` through the clock tree and global route (floorplan, pins,
-power grid, scan swap and stitch, the tree with its SRAM lead and
-port-register window, timing repair at both corners), and the pair's flow to
-a routed GDS with its chip grid and bump array on stand-in views of the
-block. The RTL is frozen at commit 28d2469 (doc/plan.rst, section RTL
-freeze). Make targets write every
+the flow of `fxc` from synthesis to a routed GDS with no router violation
+(floorplan, pins, power grid, scan swap and stitch, the tree with its SRAM
+lead and port-register window, timing repair at both corners), the hand-off
+views with their Liberty check, and the pair's flow to a routed GDS with the
+block's GDS merged in. A whole sign-off run of the routed block passes 24
+checks (DRC, LVS, equivalence, gate-level simulation and crossings among
+them), and one of the pair passes 21. The clock insertion, skew and port
+window meet their limits on extracted parasitics. The RTL is frozen at
+commit 28d2469 (doc/plan.rst, section RTL freeze). Make targets write every
 hand-off view, run the own checks, and run the pair's flow.
 
-Nothing is signed off yet. Open:
-- Closure of `fxc` on extracted parasitics (-13.97 ps setup, -7.35 ps hold
-  on one output port in the flow's final report) and its GDS. Its first
-  detailed route ended with no violation after 3 h 36 min, most of it in
-  three passes over M2 and M3 end-of-line and spacing
-  (runs/fxc-route-1.rst).
-- The views, the Liberty-versus-STA check and the own checks on the routed
-  block; the scan and four-state simulations of the detail-routed netlist
-  (both pass on the global-route netlist).
-- The full `signoff run` of `fxc`, and of `fxc_pair` on the routed block.
-  The pair's run on stand-in views passes 16 checks; its open items are in
-  signoff/pending. Among them, a top without registers of its own has its
-  port budgets counted from its clock pin against the copies' whole
-  clock-to-output arcs, which sign-off cannot see past; the flat timing
-  script, which sees the copies' registers, meets setup and hold.
-- Clock skew (88.6 ps) and insertion (357.2 ps) on global routes.
-- The pair's drop at the bump array with the block's real current spread.
+Nothing is signed off yet. Open (each sign-off item is in signoff/pending):
+- Setup (-29.19 ps), hold (-5.12 ps) and slew (55 pins) of the routed block.
+  The scripted ECO stage (`make eco`) repairs them on its own extraction,
+  which reads the same figures as the sign-off; its variant is the hand-off and has not been judged yet.
+- Clock-pin slew at TT, 61.5 ps against 60 ps on six drain flops behind two
+  70 um leaf nets.
+- Static drop: 1.56% in the block against 0.8%, 2.01% in the pair against
+  1.2%. The block's grid needs more via cuts and wider M5 straps, and the
+  pair's bumps a closer pitch; both are a new floorplan round.
+- At the pair, hold at the outer inputs is counted from the top's clock pin
+  against the copies' hold arcs, since the sign-off's mean clock arrival
+  leaves macros out, and the abutted seam nets have no wire to extract. Both
+  are 'tool:' rows. The flat timing script stands in for the first and meets
+  hold.
+- The tree of round 5 (commit d8abc43) takes out late delay buffers: on
+  global routes it gives 283.9 to 335.6 ps and 51.7 ps of skew, against
+  278.1 to 352.1 ps and 74.0 ps for the routed tree (runs/fxc-cts-6.rst). It
+  has not been routed.
+- The scan and four-state simulations of the detail-routed netlist.
+- `--record` of both levels, once the ECO variant is judged.
 - Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
   unreachable at the ports (runs/mutants.rst).
 - The worst case of the row drain (DR-14) rests on the count in the plan; the
@@ -117,4 +126,7 @@ installs Debian's `python3-pytest`).
 | `make views`, `make check-liberty` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the routed block in build/views/fxc, and their comparison with the block's own STA |
 | `make own-checks`, `make own-negative` | clock insertion, utilization, SLVT share, stream latency and flat timing of the pair; and the same checks on bad inputs |
 | `make pair-flow`, `make pair-timing`, `make pair-ir` | the pair from synthesis to GDS on the block's views, its timing with either copy 30 ps late, and its drop at the bump array |
+| `make eco` | the ECO stage on the routed block (repair on extracted parasitics, reroute), written as the `eco` variant that is handed off |
+| `make layout-image` | the pictures in runs/ from the flow's own final pictures |
+| `make pair-bumps` | the pair's drop analysis at its bump array, and the bump list that sign-off reads |
 | `make signoff` | both levels to GDS from a clean checkout, the views, `signoff run` at both levels and every own check on the routed results |
