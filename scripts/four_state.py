@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import RESULTS, VT_NAMES, run  # noqa: E402
+from scan_shift import RESULTS, VT_NAMES, WRITE_NETLIST, run  # noqa: E402
 
 BENCH = "tests/four_state/fxc_x_tb.sv"
 CLOCK_GATE = "tests/four_state/icg_model.v"
@@ -59,7 +59,7 @@ def netlist_sources(database, netlist, flow_home, work):
     if not netlist:
         netlist = f"{work}/fxc.v"
         with open(f"{work}/write_netlist.tcl", "w") as script:
-            script.write(f"read_db {database}\nwrite_verilog {netlist}\n")
+            script.write(WRITE_NETLIST.format(database=database, netlist=netlist))
         run(["openroad", "-no_init", "-exit", f"{work}/write_netlist.tcl"], f"{work}/openroad.log")
     masters = set(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", open(netlist).read(), re.M))
 

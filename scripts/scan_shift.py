@@ -64,6 +64,20 @@ endmodule
 """
 
 
+# Fill and decap cells have no logic and no model, so the netlist leaves them out.
+WRITE_NETLIST = """read_db {database}
+set fill {{}}
+foreach lib [[ord::get_db] getLibs] {{
+  foreach master [$lib getMasters] {{
+    if {{[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]}} {{
+      lappend fill [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $fill {netlist}
+"""
+
+
 def run(command, log):
     print("+", " ".join(command), flush=True)
     with open(log, "w") as output:
@@ -116,8 +130,7 @@ def main():
         netlist = os.path.abspath(arguments.netlist)
     else:
         with open(f"{work}/write_netlist.tcl", "w") as script:
-            script.write(f"read_db {os.path.abspath(arguments.database)}\n")
-            script.write(f"write_verilog {netlist}\n")
+            script.write(WRITE_NETLIST.format(database=os.path.abspath(arguments.database), netlist=netlist))
         run(["openroad", "-no_init", "-exit", f"{work}/write_netlist.tcl"], f"{work}/openroad.log")
     text = open(netlist).read()
     instances = set(re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\(", text, re.M))
