@@ -118,12 +118,19 @@ clock tree, SRAM clock buffers and hold buffers::
    PASS netlist build/flow/fxc/results/asap7/fxc/base/5_1_grt.odb: fxc four-state, 1061 core cycles, 169 stream beats, 450 chain beats, no unknown output
    PASS: 2 runs
 
+Detail-routed netlist
+---------------------
+
+``make four-state`` on the detail-routed database of round 4::
+
+   PASS netlist .../base/6_final.odb: fxc four-state, 1061 core cycles, 169 stream beats, 450 chain beats, no unknown output
+   PASS: 2 runs
+
 Not checked
 -----------
 
 - Delays. Both runs have zero delay, so an X that only a glitch or a late
   clock would bring in is not seen.
-- The detail-routed netlist; the run must be repeated on it.
 - The outputs while a reset is low and in the two cycles after, and
   ``scan_mode`` = 1.
 - Own results on the chain. The table is empty, so no burst is owned and no

@@ -105,10 +105,23 @@ clock tree, the SRAM clock buffers and the hold buffers::
    PASS chain 8: 53 flops, 1744 bits at scan_out[8] and every flop at 16 cycles
    PASS: 9 chains
 
+Detail-routed netlist
+---------------------
+
+``make scan-sim FXC_SIM_ODB=.../base/6_final.odb`` on the detail-routed
+database of round 4, with fill and decap cells left out of the netlist::
+
+   PASS chain 0: 1538 flops, 259 bits at scan_out[0] and every flop at 16 cycles
+   ...
+   PASS chain 8: 53 flops, 1744 bits at scan_out[8] and every flop at 16 cycles
+   PASS: 9 chains
+
+The ECO variant adds hold buffers on some shift paths; it has not been
+simulated.
+
 Not checked
 -----------
 
 - Shift timing. The simulation has no delays, so hold on the shift paths is
   left to static timing in the shift mode.
-- The detail-routed netlist; the run must be repeated on it.
 - Capture, and the SLVT and RVT models, which this netlist does not use.

@@ -52,8 +52,8 @@ views.
 | Power | recorded | 84.65 mW at TT on the bench workload | runs/fxc-signoff-1.rst |
 | Liberty views | SS, TT, FF within 10 ps of the block's STA | largest difference 1.44 ps over 1,594 arcs (`make check-liberty`) | runs/pair-2.rst |
 | Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | hold met (+0.6 ps at FF); setup -28.9 ps, the block's own miss before its ECO | runs/pair-2.rst |
-| Scan shift, nine chains | every chain flushes | all nine pass on the global-route netlist of round 3 (`make scan-sim`) | runs/scan-shift.rst |
-| Four-state simulation | no control output unknown after reset | RTL and the global-route netlist of round 3 pass (`make four-state`) | runs/four-state.rst |
+| Scan shift, nine chains | every chain flushes | all nine pass on the detail-routed netlist (`make scan-sim`) | runs/scan-shift.rst |
+| Four-state simulation | no control output unknown after reset | RTL and the detail-routed netlist pass (`make four-state`) | runs/four-state.rst |
 
 ## What is closed and what is open
 
@@ -89,7 +89,8 @@ Nothing is signed off yet. Open (each sign-off item is in signoff/pending):
   global routes it gives 283.9 to 335.6 ps and 51.7 ps of skew, against
   278.1 to 352.1 ps and 74.0 ps for the routed tree (runs/fxc-cts-6.rst). It
   has not been routed.
-- The scan and four-state simulations of the detail-routed netlist.
+- The scan and four-state simulations of the ECO variant (both pass on the
+  detail-routed netlist before it).
 - `--record` of both levels, once the ECO variant is judged.
 - Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
   unreachable at the ports (runs/mutants.rst).
