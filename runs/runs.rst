@@ -27,6 +27,7 @@ G3    global route       -21.8 (5) -667        +4.9   0          n/a   19,487   
 R2    detailed route     -29.2     -63.0       -8.7   0          0     19,487 (7)    runs/fxc-route-2.rst
 C5    clock tree (8)     -27.7 (5) -461        +4.95  n/a        n/a   n/r           runs/fxc-cts-6.rst
 P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
+P2    pair to GDS (9)    met       0           -150.8 0          0     73,033        runs/pair-2.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 (1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -46,6 +47,10 @@ flow's final report on extracted parasitics, and the worst setup path is
 between registers (``u_fft.step[0]`` to ``u_fft.input_real[1][14]``).
 (8) The tree stage alone, from round 4's placement, with the branch balance
 step; judged on global routes without repair.
+
+(9) fxc_pair on the views and GDS of round R2 before its ECO. Hold is the
+sign-off's, counted from the top's clock pin ('tool:' row in
+signoff/pending); flat timing meets hold (+0.6 ps at FF).
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its
