@@ -26,16 +26,24 @@ Sign-off
 --------
 
 ``signoff run signoff/fxc_pair.toml -D block_variant=base -j 4`` (every
-check) gave::
+check, 44 min) gave SIGNOFF FAIL::
 
    PASS  lock, size, placement, structure, equiv, grid, design, electrical,
          corners, crossings, routing, rtl, clocks, exceptions, sdc, macros,
-         bench, coverage, gatesim, lvs, power
+         bench, coverage, gatesim, mutants
+   FAIL  power, drc, lvs  only their pending rows of round 1, under which nothing
+                      failed any more (the rows are removed)
    OPEN  slack        hold/func/FF: -150.8 ps, scan_in[0] to u_west/scan_in[0]; 294 of 530 endpoints
                       (-197.3 ps at SS)
    OPEN  parasitics   227 of 1520 loaded nets have no parasitics (the seam nets)
    OPEN  constrained  18 endpoints unconstrained (the tied read-data bits)
    OPEN  ir           drop/VDD 1.55%, drop/VSS 2.01% against 1.2%
+   OPEN  levels       the block's own run fails (runs/fxc-signoff-1.rst)
+   OPEN  record       no row in runs/signoff.csv
+
+DRC ran the kit's deck on 180 of the die's 900 windows; 105,573 markers in
+17 rules that stock blocks also break were not judged. The pair's power is
+169.49 mW and its setup slack +2.26 ps.
 
 against round 1, on stand-in views:
 

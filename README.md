@@ -66,7 +66,7 @@ lead and port-register window, timing repair at both corners), the hand-off
 views with their Liberty check, and the pair's flow to a routed GDS with the
 block's GDS merged in. A whole sign-off run of the routed block passes 24
 checks (DRC, LVS, equivalence, gate-level simulation and crossings among
-them), and one of the pair passes 21. The clock insertion, skew and port
+them), and one of the pair passes 23 on the block's routed views. The clock insertion, skew and port
 window meet their limits on extracted parasitics. The RTL is frozen at
 commit 28d2469 (doc/plan.rst, section RTL freeze). Make targets write every
 hand-off view, run the own checks, and run the pair's flow.
