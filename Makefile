@@ -14,9 +14,9 @@ FXC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
 	$(if $(FXC_RTL_DIR),FXC_RTL_DIR=$(FXC_RTL_DIR))
 FXC_RESULTS = $(FXC_WORK)/results/asap7/fxc/base
-# The block is handed off from the ECO variant, which is the routed database unchanged where
-# nothing needed repair.
-FXC_HANDOFF = $(FXC_WORK)/results/asap7/fxc/eco
+# The block is handed off from the routed database. The ECO stage writes a variant of its own,
+# which takes over once its reroute converges.
+FXC_HANDOFF = $(FXC_RESULTS)
 
 .PHONY: synth floorplan place check-floorplan place-image clean-flow
 synth:
@@ -39,7 +39,7 @@ place-image:
 FXC_IMAGE_SIZE = -resize 640x -colors 64
 .PHONY: layout-image
 layout-image:
-	convert $(FXC_WORK)/reports/asap7/fxc/eco/final_all.webp.png $(FXC_IMAGE_SIZE) runs/fxc-layout.png
+	convert $(FXC_WORK)/reports/asap7/fxc/base/final_all.webp.png $(FXC_IMAGE_SIZE) runs/fxc-layout.png
 	convert $(FXC_PAIR_WORK)/reports/asap7/fxc_pair/base/final_all.webp.png $(FXC_IMAGE_SIZE) runs/pair-layout.png
 
 clean-flow:
@@ -91,13 +91,13 @@ gds: finish
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
 signoff: signoff-fxc signoff-pair routed-checks
 
-signoff-fxc: eco
+signoff-fxc: finish
 	signoff run signoff/fxc.toml
 
 signoff-pair: views pair-flow
 	signoff run signoff/fxc_pair.toml
 
-routed-checks: eco views pair-flow
+routed-checks: finish views pair-flow
 	$(MAKE) scan-sim four-state FXC_SIM_ODB=$(FXC_HANDOFF)/6_final.odb
 	$(MAKE) check-liberty own-checks
 

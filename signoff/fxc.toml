@@ -1,9 +1,9 @@
 include = "signoff/fxc.limits.toml"
 design = "designs/fxc.json"
 
-# The hand-off is the ECO stage's variant; -D variant=base judges the routed database before it.
+# The hand-off is the routed database; -D variant=eco judges the ECO stage's variant.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/fxc/results/asap7/fxc/base/1_2_yosys.v"

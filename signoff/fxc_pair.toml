@@ -1,9 +1,9 @@
 include = ["signoff/fxc_pair.limits.toml", "signoff/fxc_pair.bumps.toml"]
 design = "designs/fxc_pair.json"
 
-# The block's hand-off is its ECO variant; -D block_variant=base takes the routed database before it.
+# The block's hand-off is its routed database; -D block_variant=eco takes its ECO stage's variant.
 [vars]
-block_variant = "eco"
+block_variant = "base"
 
 [files]
 synth = "build/flow/fxc_pair/results/asap7/fxc_pair/base/1_2_yosys.v"

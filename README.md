@@ -19,8 +19,7 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst).
 The routed block comes from the flow at commit c0e0dde (round 4:
 runs/fxc-cts-5.rst, runs/fxc-route-2.rst), and its sign-off run from commit
-ae9c872 (runs/fxc-signoff-1.rst), on the routed database before the ECO
-stage. The pair's figures come from the same commit on that block's views
+ae9c872 (runs/fxc-signoff-1.rst), on that routed database. The pair's figures come from the same commit on that block's views
 and GDS (runs/pair-2.rst). Bench, coverage and mutant figures come from the
 sign-off run of the block. Timing is at SS in the functional mode (FF for
 hold) with scan flops, clock gates, 5% OCV and 10% on the typical-only SRAM
@@ -51,7 +50,7 @@ views.
 | Static IR drop | 0.8% in the block, 1.2% in the pair | block 1.56% (VDD) and 1.58% (VSS); pair 1.55% and 2.01% (missed) | runs/fxc-signoff-1.rst, runs/pair-2.rst |
 | Power | recorded | 84.65 mW at TT on the bench workload | runs/fxc-signoff-1.rst |
 | Liberty views | SS, TT, FF within 10 ps of the block's STA | largest difference 1.44 ps over 1,594 arcs (`make check-liberty`) | runs/pair-2.rst |
-| Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | hold met (+0.6 ps at FF); setup -28.9 ps, the block's own miss before its ECO | runs/pair-2.rst |
+| Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | hold met (+0.6 ps at FF); setup -28.9 ps, the block's own miss | runs/pair-2.rst |
 | Scan shift, nine chains | every chain flushes | all nine pass on the detail-routed netlist (`make scan-sim`) | runs/scan-shift.rst |
 | Four-state simulation | no control output unknown after reset | RTL and the detail-routed netlist pass (`make four-state`) | runs/four-state.rst |
 
@@ -73,8 +72,10 @@ hand-off view, run the own checks, and run the pair's flow.
 
 Nothing is signed off yet. Open (each sign-off item is in signoff/pending):
 - Setup (-29.19 ps), hold (-5.12 ps) and slew (55 pins) of the routed block.
-  The scripted ECO stage (`make eco`) repairs them on its own extraction,
-  which reads the same figures as the sign-off; its variant is the hand-off and has not been judged yet.
+  The scripted ECO stage (`make eco`) read the same figures as the sign-off
+  and repaired them, but its reroute lost pin access on untouched nets and
+  did not converge in three attempts (runs/fxc-eco-1.rst). The next round
+  adds setup, slew and output-hold margins to the global-route repair.
 - Clock-pin slew at TT, 61.5 ps against 60 ps on six drain flops behind two
   70 um leaf nets.
 - Static drop: 1.56% in the block against 0.8%, 2.01% in the pair against
@@ -89,9 +90,7 @@ Nothing is signed off yet. Open (each sign-off item is in signoff/pending):
   global routes it gives 283.9 to 335.6 ps and 51.7 ps of skew, against
   278.1 to 352.1 ps and 74.0 ps for the routed tree (runs/fxc-cts-6.rst). It
   has not been routed.
-- The scan and four-state simulations of the ECO variant (both pass on the
-  detail-routed netlist before it).
-- `--record` of both levels, once the ECO variant is judged.
+- `--record` of both levels, once the block's own run passes.
 - Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
   unreachable at the ports (runs/mutants.rst).
 - The worst case of the row drain (DR-14) rests on the count in the plan; the
@@ -127,7 +126,7 @@ installs Debian's `python3-pytest`).
 | `make views`, `make check-liberty` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the routed block in build/views/fxc, and their comparison with the block's own STA |
 | `make own-checks`, `make own-negative` | clock insertion, utilization, SLVT share, stream latency and flat timing of the pair; and the same checks on bad inputs |
 | `make pair-flow`, `make pair-timing`, `make pair-ir` | the pair from synthesis to GDS on the block's views, its timing with either copy 30 ps late, and its drop at the bump array |
-| `make eco` | the ECO stage on the routed block (repair on extracted parasitics, reroute), written as the `eco` variant that is handed off |
+| `make eco` | the ECO stage on the routed block (repair on extracted parasitics, reroute), written as the `eco` variant; its reroute does not converge yet |
 | `make layout-image` | the pictures in runs/ from the flow's own final pictures |
 | `make pair-bumps` | the pair's drop analysis at its bump array, and the bump list that sign-off reads |
 | `make signoff` | both levels to GDS from a clean checkout, the views, `signoff run` at both levels and every own check on the routed results |
