@@ -55,3 +55,8 @@ DRC ran the kit's deck on 77 of the die's 384 windows, as the sign-off
 chooses them; 35,588 markers in 16 rules that stock blocks also break were
 not judged. LVS traced metal and vias to the cells' pins, since the kit has
 no LVS deck. The five surviving mutants are those listed in runs/mutants.rst.
+
+With the open items listed in signoff/pending, ``signoff run
+signoff/fxc.toml --only slack,electrical,clocks,ir,record`` on the same
+database reads OPEN on each of the five, so a whole run of the committed
+configuration there ends SIGNOFF OPEN, not PASS.
