@@ -58,5 +58,5 @@ no LVS deck. The five surviving mutants are those listed in runs/mutants.rst.
 
 With the open items listed in signoff/pending, ``signoff run
 signoff/fxc.toml --only slack,electrical,clocks,ir,record`` on the same
-database reads OPEN on each of the five, so a whole run of the committed
-configuration there ends SIGNOFF OPEN, not PASS.
+database reads OPEN on each of the five. With the other 24 checks as in
+run 1, a whole run would end SIGNOFF OPEN; that whole run was not repeated.
