@@ -535,9 +535,9 @@ for IR, so the bank row alone draws about 36 mW over 154 x 84 um, or
 2.8 W/mm2. The strap pitches at both levels follow from that peak, not from
 the average.
 
-The first routed block read 1.56% against this budget in sign-off (runs of
-the block's sign-off, run 1), although the grid's own estimate came to about
-1.5 mV. That estimate gave the whole M2 to M5 via stack 0.5 mV, while
+The first routed block read 1.56% against this budget in sign-off (record
+"fxc sign-off, run 1"), although the grid's own estimate came to about 1.5 mV.
+That estimate gave the whole M2 to M5 via stack 0.5 mV, while
 sign-off takes 17.2 ohm for each V1 to V3 cut and 11.8 ohm for V4. The grid
 is therefore to be redrawn with more cuts at each crossing and wider M5
 straps, and the pair's bump pitch with it.
