@@ -43,8 +43,10 @@ export POST_FLOORPLAN_TCL = $(FXC_ROOT)/flow/fxc/floorplan_done.tcl
 export MACRO_PLACEMENT_TCL = $(FXC_ROOT)/flow/fxc/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FXC_ROOT)/flow/fxc/macro_check.tcl
 export FXC_BANK_CHANNEL = 18
-export FXC_STAGING_X = 48
-export FXC_STAGING_CHANNEL = 12
+# Each staging register file stands under a VDD and a VSS M7 strap (1.19 and 6.59 um from its west
+# edge), which its own grid joins.
+export FXC_STAGING_X = 49.14
+export FXC_STAGING_CHANNEL = 13.24
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -52,9 +54,12 @@ export MACRO_ROWS_HALO_Y = 2
 # Straps as width, spacing, pitch and offset in um. The pins keep clear of the M5 and M6 straps.
 export PDN_TCL = $(FXC_ROOT)/flow/fxc/pdn.tcl
 export POST_PDN_TCL = $(FXC_ROOT)/flow/fxc/pdn_check.tcl
-export FXC_M5_STRAPS = 0.12 0.072 5.4 0.3
+export FXC_M5_STRAPS = 0.12 0.072 2.7 0.3
 export FXC_M6_STRAPS = 0.288 0.096 5.4 0.513
 export FXC_M7_STRAPS = 0.544 4.856 10.8 2.0
+# Over each staging register file, as width, spacing, pitch and offset from its edge.
+export FXC_STAGING_M5_STRAPS = 0.12 0.072 0.864 0.6
+export FXC_STAGING_M6_STRAPS = 0.288 0.096 1.536 0.6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -69,11 +74,20 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = $(FXC_ROOT)/flow/fxc/cts_pre.tcl
 export POST_CTS_TCL = $(FXC_ROOT)/flow/fxc/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
-	-root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx16f_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 60
+	-root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 -sink_clustering_max_diameter 45
 # Timing is repaired in the post-tree hook, after the port registers' window is set and the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FXC_TREE_SDC = $(SDC_FILE)
 export FXC_HOLD_MARGIN = 5
+# Margins of the repairs after the tree and on global routes (setup in ps, slew and capacitance in
+# percent of the limits). The routed round 4 lost 31 ps of setup, and 55 pins passed the slew
+# limit, between the global-route repair and sign-off (runs/fxc-signoff-1.rst).
+export FXC_SETUP_MARGIN = 30
+export FXC_SLEW_MARGIN = 20
+export FXC_CAP_MARGIN = 20
+# Ports are repaired against minimum delays this much tighter (ps); routing took up to 10 ps of
+# hold from the port paths at FF in round 4.
+export FXC_PORT_HOLD_MARGIN = 10
 export FXC_PORT_INSERTION = 250 350
 export FXC_MAX_INSERTION = 350
 export FXC_MAX_SKEW = 80

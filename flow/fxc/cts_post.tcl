@@ -308,6 +308,7 @@ estimate_parasitics -placement
 # The hold margin is set here and not in the configuration, where the floorplan's repair would
 # read it too.
 set ::env(HOLD_SLACK_MARGIN) $::env(FXC_HOLD_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(FXC_SETUP_MARGIN)
 repair_timing_helper -setup
 
 # The platform bars the HB delay cells with every other xp cell. They are freed for hold repair

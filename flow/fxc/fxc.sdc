@@ -12,3 +12,13 @@ if {[llength $unmatched]} {
 # Shift paths are repaired in the same pass, so the flow leaves the scan controls free.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+
+# PORT HOLD MARGIN
+# The minimum port delays are set again FXC_PORT_HOLD_MARGIN tighter, so that hold repair leaves the
+# port paths room for what routing takes. Sign-off reads the committed values.
+set margin $::env(FXC_PORT_HOLD_MARGIN)
+set_input_delay {*}$core_clock -min [expr {-$margin}] [concat $abutted_inputs $core_scan_inputs]
+set_input_delay {*}$apb_clock -min [expr {-$margin}] [concat $apb_inputs [get_ports {scan_in[8]}]]
+set_output_delay {*}$core_clock -min [expr {-60 - $margin}] $abutted_outputs
+set_output_delay {*}$core_clock -min [expr {-$margin}] $core_scan_outputs
+set_output_delay {*}$apb_clock -min [expr {-$margin}] [concat $apb_outputs [get_ports {scan_out[8]}]]

@@ -1,4 +1,11 @@
+# REPAIR MARGINS
+# Routing and sign-off's extraction take setup, slew and port hold from what the global routes
+# promise, so the stage's repair aims past the limits (the values and their reasons are in the
+# configuration).
 set ::env(HOLD_SLACK_MARGIN) $::env(FXC_HOLD_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(FXC_SETUP_MARGIN)
+set ::env(SLEW_MARGIN) $::env(FXC_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(FXC_CAP_MARGIN)
 
 # LAYER ADJUSTMENT
 # The first detailed route spent most of its time on end-of-line and spacing faults on M2 and M3,

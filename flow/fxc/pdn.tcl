@@ -5,13 +5,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP PITCH
-# The bank row draws about 2.8 W/mm2, which is 4 uA/um2 at 0.7 V. Each rail may drop 0.8% (5.6 mV).
-# With the load spread evenly along each strap and fed from both ends, a strap drops i r L^2 / 8.
-#   M1/M2 rails, 0.54 um of row each, M5 every 5.4 um:   0.22 mV
-#   M2 to M5 via stack at each crossing:                 about 0.5 mV
-#   M5 straps, 0.12 um wide, M6 every 5.4 um:             0.30 mV
-#   M6 straps, 0.288 um wide, M7 of one net every 10.8 um: 0.42 mV
-# The sum, about 1.5 mV, leaves room for the workload's own peaks and the SRAM pin straps.
+# The block pins are the M7 straps, which feed every point of the core grid from above. In round 4
+# (M5 every 5.4 um) sign-off's drop was 1.56% against 0.8% (runs/fxc-signoff-1.rst): at most 0.2% on
+# most of the core, but 0.85% at the clock root buffers and 1.56% at the staging register files.
+#   Logic: a strong cell between two via stacks is fed along M1 and M2 rails 18 nm wide, about
+#   28 ohm/um together, and each M2 to M5 stack is three single cuts of 12 to 17 ohm. M5 every
+#   2.7 um halves both the rail run and the current of each stack.
+#   Staging register files: each draws about 11 mA over 8.4 x 28 um through M4 bars that only one
+#   or two core M5 straps cross, and its current then runs sideways on M6 to the M7 straps. Their
+#   own grid puts M5 over them every 0.86 um and M6 every 1.5 um, joined to the M7 straps above.
 # M7 carries the block pins, so its pitch also sets the width of the outline.
 
 # CORE GRID
@@ -30,10 +32,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM PINS
 # The SRAM supply pins are M4 bars across the whole macro, which the core M5 straps cross.
-set sram_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }
-}
-define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE \
-  -halo {0 0 0 0}
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# STAGING REGISTER FILES
+# The floorplan puts an M7 strap of each net over each file, and their own M6 meets it there.
+define_pdn_grid -name staging -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0 0 0 0}
+foreach layer {M5 M6} {
+  lassign $::env(FXC_STAGING_${layer}_STRAPS) width spacing pitch offset
+  add_pdn_stripe -grid staging -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
+add_pdn_connect -grid staging -layers {M6 M7} -cut_pitch {0.078 0.078}
