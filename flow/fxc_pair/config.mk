@@ -54,13 +54,17 @@ export MACRO_ROWS_HALO_Y = 1
 # Straps as width, spacing, pitch and offset in um.
 export PDN_TCL = $(FXC_ROOT)/flow/fxc_pair/pdn.tcl
 # M5 to M7 continue the copies' pattern from their origin, M8 and M9 are the chip grid.
-export FXC_PAIR_M5_STRAPS = 0.12 0.072 5.4 2.136
+export FXC_PAIR_M5_STRAPS = 0.12 0.072 2.7 2.136
 export FXC_PAIR_M6_STRAPS = 0.288 0.096 5.4 5.373
 export FXC_PAIR_M7_STRAPS = 0.544 4.856 10.8 3.836
 export FXC_PAIR_M8_STRAPS = 1.6 3.8 10.8 2.7
 export FXC_PAIR_M9_STRAPS = 1.6 3.8 10.8 2.7
 export FXC_BUMP_PITCH = 32.4
 export FXC_BUMP_SIZE = 16
+# The top's drop budget, and the block's own worst drop from its latest sign-off run, which the
+# drop script at the bump array adds to the chip grid's.
+export FXC_PAIR_DROP_LIMIT = 1.2
+export FXC_BLOCK_DROP_PCT = 1.58
 
 # PLACEMENT
 # Synthesis has put a BUFx4 on every port already, and timing-driven placement would start by
