@@ -1,3 +1,7 @@
+# TIED READ DATA
+# Each copy ties these read-data bits to 0, and its timing view has no arc to them.
+set_case_analysis 0 [get_pins {u_west/apb_prdata[17] u_west/apb_prdata[18] u_west/apb_prdata[21] u_west/apb_prdata[23] u_west/apb_prdata[24] u_west/apb_prdata[27] u_west/apb_prdata[28] u_west/apb_prdata[29] u_west/apb_prdata[31] u_east/apb_prdata[17] u_east/apb_prdata[18] u_east/apb_prdata[21] u_east/apb_prdata[23] u_east/apb_prdata[24] u_east/apb_prdata[27] u_east/apb_prdata[28] u_east/apb_prdata[29] u_east/apb_prdata[31]}]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set abutted_inputs [get_ports {stream_in_* chain_in_valid chain_in_tag* chain_in_data* chain_out_ready}]
