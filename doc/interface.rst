@@ -310,21 +310,21 @@ Verification figures
 
 The testbench prints these lines, which the sign-off goals read:
 
-============================== ==============================================
-Line                           Meaning
-============================== ==============================================
-``FIGURE burst_cycles``        shortest owned-burst interval, over 400
-                               consecutive coarse bursts, at which no burst
-                               is dropped
-``FIGURE zoom_burst_cycles``   the same for 400 consecutive zoomed bursts
-``FIGURE drain_cycles``        from the boundary burst's first beat at
-                               ``stream_in`` to the last of all 5,760 beats
-                               (1,440 own and 4,320 upstream offered from the
-                               boundary on) at ``chain_out``; every beat must
-                               arrive
+================================ ==============================================
+Line                             Meaning
+================================ ==============================================
+``FIGURE burst_cycles``          shortest owned-burst interval, over 400
+                                 consecutive coarse bursts, at which no burst
+                                 is dropped
+``FIGURE zoom_burst_cycles``     the same for 400 consecutive zoomed bursts
+``FIGURE drain_cycles``          from the boundary burst's first beat at
+                                 ``stream_in`` to the last of all 5,760 beats
+                                 (1,440 own and 4,320 upstream offered from the
+                                 boundary on) at ``chain_out``; every beat must
+                                 arrive
 ``FIGURE stream_latency_cycles`` in every run: cycles from ``stream_in`` to
-                               ``stream_out``, the largest seen
-============================== ==============================================
+                                 ``stream_out``, the largest seen
+================================ ==============================================
 
 Each run also checks that ``stream_out`` equals ``stream_in`` delayed by 3
 cycles in every cycle outside reset.

@@ -7,8 +7,8 @@ there. The bad inputs were copies or edits outside the repository.
 ============================== ========================================== ==========================================
 Check                          Bad input                                  What it printed
 ============================== ========================================== ==========================================
-``scripts/check_floorplan.py`` placed database with ``stream_out_data[5]`` exit 1: "stream_in_data[5] and
-                               moved one M4 track up                      stream_out_data[5] sit at 25.404 and
+``scripts/check_floorplan.py`` placed database with the pin of            exit 1: "stream_in_data[5] and
+                               ``stream_out_data[5]`` one M4 track up     stream_out_data[5] sit at 25.404 and
                                                                           25.596 um"
 Flow: names in the SDC         a port name with a typo                    the flow stopped at the SDC read
 Flow: ``check_setup``          APB outputs without an output delay        the flow stopped after floorplan
@@ -37,6 +37,9 @@ Vector check in CI             a committed ``tests/cases/scaler`` file    exit 1
                                file; a renamed cell; a missing file; a    each of the others fails with its own
                                cut-off sta run; a SPEF without half its   message (``make test-views``, 10 tests)
                                nets
+``make pair-ir`` (pair drop)   round 2's routed pair with round 4's       "Drop VSS: grid 0.248% ..., with the
+                               block drop of 1.58%, the block's real      block's 1.58% 1.828%, over the 1.20%
+                               miss                                       budget"; the flow's run step failed
 LEF check of the views         a LEF without one pin; VSS moved off M7    fails, naming the pin or the layer
 ============================== ========================================== ==========================================
 

@@ -16,7 +16,7 @@ Progress
 
 =========== ========== ============ ========== ============ ==========
 Pass        Round 1                 Round 2
------------ ----------------------- -----------------------------------
+----------- ----------------------- ----------------------------------
 \           Elapsed    Violations   Elapsed    Violations   Memory
 =========== ========== ============ ========== ============ ==========
 0           48 min     25,588       22 min     20,901       24.7 GB

@@ -30,25 +30,28 @@ P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044   
 P2    pair to GDS (9)    met       0           -150.8 0          0     73,033        runs/pair-2.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
-(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
-(2) Area added by 14,296 hold buffers, mostly on scan shift paths.
-(3) Stopped by hand after 42 minutes of non-converging hold repair; no
-database was written. n/r: not recorded.
-(4) Before the 1,323 hold buffers (+0.7%) of the stage's repair.
-(5) The bound on ``core_rst_n`` through the reset bypass, which the flow
+\(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
+\(2) Area added by 14,296 hold buffers, mostly on scan shift paths.
+\(3) Stopped by hand after 42 minutes of non-converging hold repair; no
+database was written.
+
+n/r: not recorded.
+
+\(4) Before the 1,323 hold buffers (+0.7%) of the stage's repair.
+\(5) The bound on ``core_rst_n`` through the reset bypass, which the flow
 times because it leaves ``scan_mode`` free. Every register-to-register path
 meets (+2.3 ps at worst in round G3).
-(6) fxc_pair on stand-in views of the block from round G2; its outer ports'
+\(6) fxc_pair on stand-in views of the block from round G2; its outer ports'
 budgets count from the clock pin (runs/pair-1.rst). Area includes the two
 copies.
 
-(7) At global route; the detailed route adds no cells. Its timing is the
+\(7) At global route; the detailed route adds no cells. Its timing is the
 flow's final report on extracted parasitics, and the worst setup path is
 between registers (``u_fft.step[0]`` to ``u_fft.input_real[1][14]``).
-(8) The tree stage alone, from round 4's placement, with the branch balance
+\(8) The tree stage alone, from round 4's placement, with the branch balance
 step; judged on global routes without repair.
 
-(9) fxc_pair on the views and GDS of round R2 before its ECO. Hold is the
+\(9) fxc_pair on the views and GDS of round R2 before its ECO. Hold is the
 sign-off's, counted from the top's clock pin ('tool:' row in
 signoff/pending); flat timing meets hold (+0.6 ps at FF).
 
