@@ -9,9 +9,11 @@ if {[llength $unmatched]} {
   error "constraints name objects that do not exist:\n[join $unmatched \n]"
 }
 
-# Shift paths are repaired in the same pass, so the flow leaves the scan controls free.
+# Shift paths are repaired in the same pass, so the flow leaves the scan enable free. scan_mode
+# stays at 0: sign-off holds it constant in both modes, and left free it let core_rst_n reach every
+# synchronous reset through the synchronizer's scan bypass, a path that setup repair then chased
+# on global routes without end.
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 
 # PORT HOLD MARGIN
 # The minimum port delays are set again FXC_PORT_HOLD_MARGIN tighter, so that hold repair leaves the

@@ -10,10 +10,9 @@ check_placement -verbose
 check_constrained
 
 # FUNCTIONAL TIMING AT SS
-# The flow leaves the scan controls free, and this report holds them as the functional mode does.
+# The flow leaves the scan enable free, and this report holds it as the functional mode does.
 # Setup is worst at SS, so the totals over both corners are the SS figures.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_place_func_ss.rpt
 report_worst_slack -max -digits 1 > $report
@@ -23,7 +22,6 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew ca
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
 
 # DEF FOR THE LAYOUT PICTURE
 write_def $::env(RESULTS_DIR)/3_place.def
