@@ -4,8 +4,8 @@ Markethill-FXC plan
 Markethill-FXC is the cross-multiply and zoom macro of an eight-station
 correlator ASIC. The chip places sixteen copies in four rows of four, abutted
 east to west. Each row carries one sample stream and one result chain through
-every copy. We harden the macro (level ``fxc``) on ASAP7 at 1.0 GHz and close
-a two-copy abutted top (level ``fxc_pair``) on the macro's own Liberty views.
+every copy. The macro (level ``fxc``) is hardened on ASAP7 at 1.0 GHz, and
+a two-copy abutted top (level ``fxc_pair``) is closed on the macro's own Liberty views.
 
 Ports, registers and the outcome wherever requests meet on one resource are in
 the interface specification (*Markethill-FXC interface*). The sample format and
@@ -498,7 +498,7 @@ Sizes
 About 50,000 cells at about 0.14 um2 each are 7,000 um2. The SRAMs add
 8,895 um2 (six banks of 16.72 x 84 um and two register files of
 8.36 x 28 um). At the starting utilization of 53% the core needs about
-30,000 um2, so we start from about 212 x 141 um, 3:2 and wider east to west.
+30,000 um2, so the outline starts from about 212 x 141 um, 3:2 and wider east to west.
 The exact outline follows the first synthesis and is fixed at RTL freeze, with
 the width a multiple of the M7 strap pitch.
 
@@ -537,10 +537,22 @@ the average.
 
 The first routed block read 1.56% against this budget in sign-off (record
 "fxc sign-off, run 1"), although the grid's own estimate came to about 1.5 mV.
-That estimate gave the whole M2 to M5 via stack 0.5 mV, while
-sign-off takes 17.2 ohm for each V1 to V3 cut and 11.8 ohm for V4. The grid
-is therefore to be redrawn with more cuts at each crossing and wider M5
-straps, and the pair's bump pitch with it.
+That estimate gave the whole M2 to M5 via stack 0.5 mV, while sign-off takes
+17.2 ohm for each V1 to V3 cut and 11.8 ohm for V4. Most of the core was
+within 0.2%; the misses were the staging register files (1.56%), each drawing
+7.6 mW in sign-off's power run (against the 2 mW counted above), about 11 mA,
+through M4 bars that only one or two M5 straps crossed, and the
+clock root buffers (0.85%), fed along 18 nm rails between stacks 5.4 um
+apart. The grid of round 6 therefore has M5 every 2.7 um, and each staging
+file has its own M5 (every 0.86 um) and M6 (every 1.5 um) joined to a VDD and
+a VSS M7 strap that the floorplan puts over it.
+
+At the top, sign-off's drop check hangs each copy's power on one node of each
+of its M7 pins, at the copy's centre, so that all of it enters the chip grid
+on one M8 row. The copy's own M6 straps feed those pins every 5.4 um instead.
+The pair's drop script spreads each copy's load along its pins at that pitch,
+at the bank row's density, and adds the block's own drop from its sign-off
+run to the chip grid's.
 
 Clock
 ~~~~~

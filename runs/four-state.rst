@@ -1,8 +1,8 @@
 Four-state simulation of fxc
 ============================
 
-We simulated ``fxc`` in Icarus from an unknown start, once on the RTL and once
-on the placed netlist, to show that no control output is unknown after reset
+``fxc`` was simulated in Icarus from an unknown start, once on the RTL and
+once on the placed netlist, to show that no control output is unknown after reset
 (DR-1). ``make four-state`` runs ``scripts/four_state.py``, which builds the
 testbench ``tests/four_state/fxc_x_tb.sv`` against both and prints one line
 per run.
@@ -32,7 +32,7 @@ RTL and netlist
 ---------------
 
 The RTL run reads the files that the design description lists, the SRAM
-models in ``sim/``, and a behavioural clock gate of our own
+models in ``sim/``, and a behavioural clock gate written here
 (``tests/four_state/icg_model.v``, a latch open while CLK is low that passes
 ENA or SE, ANDed with CLK).
 

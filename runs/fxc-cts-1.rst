@@ -12,7 +12,7 @@ The round settled the buffer list and stopped in hold repair.
 Buffer list
 -----------
 
-We compared four trees in a scratch session, each measured at SS on
+Four trees were compared in a scratch session, each measured at SS on
 placement parasitics before any timing repair. The insertion is the latest
 rising arrival at a flop's clock pin and includes the 41 ps of the clock
 port's driving cell.

@@ -13,7 +13,7 @@ Outline
 
 The synthesized netlist held 17,672 um2 of standard cells and macros. After
 the scan swap the cells take 9,600 um2 and the SRAMs 8,895 um2, so 53% asks
-for 34,900 um2 of core. We set the die to 237.6 x 153.36 um (22 pitches of
+for 34,900 um2 of core. The die is set to 237.6 x 153.36 um (22 pitches of
 the M7 straps, aspect 1.55) and the core to 235.44 x 149.04 um, 552 rows, so
 that the banks flush with the north edge sit on the M4 tracks.
 

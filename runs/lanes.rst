@@ -2,7 +2,7 @@ Lane count from the first synthesis
 ===================================
 
 The number of lanes is set within 6 to 8 so that the cell count comes
-nearest 50,000. We synthesized the same RTL three times with the flow's own
+nearest 50,000. The same RTL was synthesized three times with the flow's own
 synthesis step (``make synth``, LVT at WC, the flow's ABC script), changing
 only the top parameter (``VERILOG_TOP_PARAMS="LANES 7"`` and ``"LANES 8"``
 with their own ``FXC_WORK`` folders). Counts are from ``synth_stat.txt``;

@@ -20,8 +20,8 @@ caught once the ``config`` case gave entries 22 and 23 one channel and zoomed
 each in turn. The first failing result is bin 0 of the zoomed entry, which
 the mutant leaves at zero.
 
-Five survive. For each we traced the mutated signal through every run of the
-bench with probes outside the repository, and found no legal stimulus that
+Five survive. For each, the mutated signal was traced through every run of the
+bench with probes outside the repository, and no legal stimulus was found that
 shows the change at the ports. They stay listed as weaknesses of the bench,
 not of the design.
 

@@ -21,7 +21,7 @@ Floorplan and grid
   copies' M7 straps by a macro grid. The bump pitch follows from the bank
   row's 2.8 W/mm2: a grid that read 1.3% at 1.6 W/mm2 with bumps 50 um apart
   scales with the current each bump feeds, so 1.3% x (2.8 / 1.6) x (p / 50)^2
-  must stay within the pair's 1.2%, which gives p <= 36.3 um. We use 32.4 um
+  must stay within the pair's 1.2%, which gives p <= 36.3 um. The array uses 32.4 um
   (three strap pitches), which reads 0.96% by the same scaling; the two rails'
   arrays are offset by half a pitch.
 - Utilization 85% of the core, almost all of it the two copies. The router

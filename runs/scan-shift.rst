@@ -1,7 +1,7 @@
 Scan shift simulation of fxc
 ============================
 
-We flushed all nine scan chains of the placed fxc in a gate-level simulation,
+All nine scan chains of the placed fxc were flushed in a gate-level simulation,
 since sign-off does not trace chains. ``make scan-sim`` runs
 ``scripts/scan_shift.py`` on the placed database and the chain record
 (``scan_chains.txt``) that the stitching step wrote.
@@ -11,7 +11,7 @@ cells besides the 4,894 taps, with 12,358 SDFHx1 scan flops, 156 ICGx1 clock
 gates, the four reset synchronizer flops and the eight SRAMs. Only LVT cells
 are used. Their models come from the TT Liberty through Yosys
 ``read_liberty``. The clock gate, which that reader leaves out, has a model
-of our own (a latch that is open while the clock is low and passes either
+written here (a latch that is open while the clock is low and passes either
 enable), and the SRAMs use the behavioural models in ``sim/``. Icarus
 simulates it with zero delay.
 

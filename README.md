@@ -91,8 +91,8 @@ Nothing is signed off yet. Open (each sign-off item is in signoff/pending):
   278.1 to 352.1 ps and 74.0 ps for the routed tree (runs/fxc-cts-6.rst). It
   has not been routed.
 - `--record` of both levels, once the block's own run passes.
-- Five surviving mutants of `fxc` and six of `fxc_pair`, which we judge
-  unreachable at the ports (runs/mutants.rst).
+- Five surviving mutants of `fxc` and six of `fxc_pair`, each traced in
+  runs/mutants.rst; the benches do not kill them yet.
 - The worst case of the row drain (DR-14) rests on the count in the plan; the
   single-copy bench cannot build four copies.
 - The design is about 22% over the planned 50,000 logic cells.
