@@ -26,6 +26,8 @@ C4    clock tree         -6.9 (5)  -22.7       +4.95  n/a        n/a   19,354   
 G3    global route       -21.8 (5) -667        +4.9   0          n/a   19,487        runs/fxc-cts-5.rst
 R2    detailed route     -29.2     -63.0       -8.7   0          0     19,487 (7)    runs/fxc-route-2.rst
 C5    clock tree (8)     -27.7 (5) -461        +4.95  n/a        n/a   n/r           runs/fxc-cts-6.rst
+C6    clock tree (10)    +31.6     0           +4.9   n/a        n/a   19,356        runs/fxc-round-6.rst
+G4    global route (10)  +32.9     0           +5.0   0          n/a   19,485        runs/fxc-round-6.rst
 P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
 P2    pair to GDS (9)    met       0           -150.8 0          0     73,033        runs/pair-2.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
@@ -54,6 +56,11 @@ step; judged on global routes without repair.
 \(9) fxc_pair on the views and GDS of round R2 before its ECO. Hold is the
 sign-off's, counted from the top's clock pin ('tool:' row in
 signoff/pending); flat timing meets hold (+0.6 ps at FF).
+
+\(10) Round 6: the new grid, leaf clusters of 24 within 45 um, and repair
+margins (30 ps setup, 20% slew and capacitance, 10 ps on port hold), with
+``scan_mode`` held at 0 in the flow; a first pass with it free was stopped
+in the global-route repair.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its
