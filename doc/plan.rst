@@ -410,7 +410,9 @@ cycles -64 to -1 before the boundary burst. Copy 0's slots run from cycle 46 to
 250 and copy 3's from 94 to 298. Each copy sends results from cycle 0 until its
 slots start, so the chain idles at most from cycle 94 to 250 (156 cycles), and
 the row drains by about 5,760 + 156 + 12 = 5,928 cycles, 72 under the
-6,000-cycle limit.
+6,000-cycle limit. The four-copy row bench measures 5,894 cycles in this
+order and 5,918 in the worst of the 24 orders of the four zoomed bursts
+(record "Row of four copies, worst-case drain").
 
 An integration must therefore last at least 6,000 cycles. A boundary that
 arrives before the previous drain has finished sets a sticky status bit, and
