@@ -34,6 +34,7 @@ step unit make --no-print-directory -f tests/unit/unit.mk unit
 # FUNCTION
 step signoff_fxc_function signoff run signoff/fxc.toml --only lock,design,bench,mutants,coverage
 step signoff_pair_function signoff run signoff/fxc_pair.toml --only lock,design,bench,mutants,coverage
+step row_bench make --no-print-directory row-bench
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow_place make --no-print-directory place NUM_CORES="$NUM_CORES"
