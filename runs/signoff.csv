@@ -1,0 +1,19 @@
+name,figure,value
+fxc,bench_burst_cycles,96
+fxc,bench_drain_cycles,5762
+fxc,bench_stream_latency_cycles,3
+fxc,bench_zoom_burst_cycles,304
+fxc,cell_area_um2,10447.5
+fxc,core_area_um2,35090
+fxc,die_area_um2,36438.3
+fxc,excepted_endpoints,3584
+fxc,exceptions,12
+fxc,hold_slack_ns,-0.001032
+fxc,max_delays_ns,11
+fxc,period_ns,1
+fxc,power_mw,84.7272
+fxc,setup_slack_ns,0.018768
+fxc,stream_latency_spread_cycles,0
+fxc,synth_cells,65653
+fxc,timed_endpoints,52504
+fxc,wire_length_um,467952
