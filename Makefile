@@ -14,9 +14,9 @@ FXC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
 	$(if $(FXC_RTL_DIR),FXC_RTL_DIR=$(FXC_RTL_DIR))
 FXC_RESULTS = $(FXC_WORK)/results/asap7/fxc/base
-# The block is handed off from the routed database. The ECO stage writes a variant of its own,
-# which takes over once its reroute converges.
-FXC_HANDOFF = $(FXC_RESULTS)
+# The block is handed off from the eco variant: the routed database with the cell swaps of
+# flow/fxc/eco/swaps.tcl, which leave its wires as they are.
+FXC_HANDOFF = $(FXC_WORK)/results/asap7/fxc/eco
 
 .PHONY: synth floorplan place check-floorplan place-image clean-flow
 synth:
@@ -85,19 +85,23 @@ cts grt route finish:
 
 gds: finish
 
+.PHONY: handoff
+handoff: finish
+	$(MAKE) --no-print-directory eco-swap
+
 # SIGN-OFF
 # Both levels are rebuilt to GDS, the block's views are written, and the sign-off command and the
 # own checks run on the routed results. Each sign-off run writes to build/signoff/NAME.
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
 signoff: signoff-fxc signoff-pair routed-checks
 
-signoff-fxc: finish
+signoff-fxc: handoff
 	signoff run signoff/fxc.toml
 
 signoff-pair: views pair-flow
 	signoff run signoff/fxc_pair.toml
 
-routed-checks: finish views pair-flow
+routed-checks: handoff views pair-flow
 	$(MAKE) scan-sim four-state FXC_SIM_ODB=$(FXC_HANDOFF)/6_final.odb
 	$(MAKE) check-liberty own-checks
 

@@ -28,8 +28,11 @@ R2    detailed route     -29.2     -63.0       -8.7   0          0     19,487 (7
 C5    clock tree (8)     -27.7 (5) -461        +4.95  n/a        n/a   n/r           runs/fxc-cts-6.rst
 C6    clock tree (10)    +31.6     0           +4.9   n/a        n/a   19,356        runs/fxc-round-6.rst
 G4    global route (10)  +32.9     0           +5.0   0          n/a   19,485        runs/fxc-round-6.rst
+R3    detailed route     +18.8     0           -1.0   0          0     19,485 (11)   runs/fxc-signoff-2.rst
+E2    swap ECO (12)      +18.8     0           +0.3   0          0     19,485        runs/fxc-eco-2.rst
 P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
 P2    pair to GDS (9)    met       0           -150.8 0          0     73,033        runs/pair-2.rst
+P3    pair to GDS (13)   -1.6 (14) 0           -140.0 0          0     n/r           runs/pair-3.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -61,6 +64,19 @@ signoff/pending); flat timing meets hold (+0.6 ps at FF).
 margins (30 ps setup, 20% slew and capacitance, 10 ps on port hold), with
 ``scan_mode`` held at 0 in the flow; a first pass with it free was stopped
 in the global-route repair.
+
+\(11) Area at global route, since the route adds no cell. Timing is the
+sign-off run's on its own extraction; the flow's final report read +18.77 ps
+setup.
+
+\(12) Two clock buffers swapped from SLVT to LVT on the routed database, no
+wire changed; timing on sign-off's extraction.
+
+\(13) fxc_pair on the views and GDS of round 6 before the swap ECO.
+
+\(14) Output setup, counted from the top's clock pin ('tool:' row); flat
+timing meets setup (+19.0 ps at SS) and misses hold by 3.5 ps at FF on the
+scan chain across the seam.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

@@ -8,10 +8,10 @@ fxc,core_area_um2,35090
 fxc,die_area_um2,36438.3
 fxc,excepted_endpoints,3584
 fxc,exceptions,12
-fxc,hold_slack_ns,-0.001032
+fxc,hold_slack_ns,0.000293
 fxc,max_delays_ns,11
 fxc,period_ns,1
-fxc,power_mw,84.7272
+fxc,power_mw,84.727
 fxc,setup_slack_ns,0.018768
 fxc,stream_latency_spread_cycles,0
 fxc,synth_cells,65653

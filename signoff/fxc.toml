@@ -1,9 +1,10 @@
 include = "signoff/fxc.limits.toml"
 design = "designs/fxc.json"
 
-# The hand-off is the routed database; -D variant=eco judges the ECO stage's variant.
+# The hand-off is the eco variant, the routed database with its cell swaps; -D variant=base judges
+# the routed database before them.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/fxc/results/asap7/fxc/base/1_2_yosys.v"

@@ -1,9 +1,9 @@
 include = ["signoff/fxc_pair.limits.toml", "signoff/fxc_pair.bumps.toml"]
 design = "designs/fxc_pair.json"
 
-# The block's hand-off is its routed database; -D block_variant=eco takes its ECO stage's variant.
+# The block's hand-off is its eco variant; -D block_variant=base takes the routed database before it.
 [vars]
-block_variant = "base"
+block_variant = "eco"
 
 [files]
 synth = "build/flow/fxc_pair/results/asap7/fxc_pair/base/1_2_yosys.v"
