@@ -39,7 +39,7 @@ place-image:
 FXC_IMAGE_SIZE = -resize 640x -colors 64
 .PHONY: layout-image
 layout-image:
-	convert $(FXC_WORK)/reports/asap7/fxc/base/final_all.webp.png $(FXC_IMAGE_SIZE) runs/fxc-layout.png
+	convert $(FXC_WORK)/reports/asap7/fxc/$(notdir $(FXC_HANDOFF))/final_all.webp.png $(FXC_IMAGE_SIZE) runs/fxc-layout.png
 	convert $(FXC_PAIR_WORK)/reports/asap7/fxc_pair/base/final_all.webp.png $(FXC_IMAGE_SIZE) runs/pair-layout.png
 
 clean-flow:
