@@ -11,8 +11,9 @@ check-clock:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_insertion.py --database $(FXC_CHECK_ODB) --spef $(FXC_CHECK_SPEF) \
 		--work $(OWN_CHECKS)/clock_insertion
 
+# The start is the floorplan of the routed flow run, which a variant of it does not repeat.
 check-utilization:
-	openroad -python -exit scripts/utilization.py $(FXC_CHECK_ODB)
+	openroad -python -exit scripts/utilization.py $(FXC_CHECK_ODB) --start $(FXC_RESULTS)/2_floorplan.odb
 
 check-slvt:
 	openroad -python -exit scripts/slvt_share.py $(FXC_CHECK_ODB)
