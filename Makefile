@@ -85,8 +85,17 @@ cts grt route finish:
 
 gds: finish
 
+# HAND-OFF
+# The placer and the router repeat exactly only at the thread count of the run that is handed
+# off, and the swap list names that run's instances. Round 6 ran floorplan and placement on ten
+# threads and the stages after them on twelve.
+FXC_PLACE_CORES = 10
+FXC_ROUTE_CORES = 12
+
 .PHONY: handoff
-handoff: finish
+handoff:
+	$(FXC_FLOW) NUM_CORES=$(FXC_PLACE_CORES) place
+	$(FXC_FLOW) NUM_CORES=$(FXC_ROUTE_CORES) finish
 	$(MAKE) --no-print-directory eco-swap
 
 # SIGN-OFF
