@@ -33,6 +33,7 @@ E2    swap ECO (12)      +18.8     0           +0.3   0          0     19,485   
 P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044        runs/pair-1.rst
 P2    pair to GDS (9)    met       0           -150.8 0          0     73,033        runs/pair-2.rst
 P3    pair to GDS (13)   -1.6 (14) 0           -140.0 0          0     n/r           runs/pair-3.rst
+P4    pair to GDS (15)   -1.6 (14) 0           -140.0 0          0     n/r           runs/pair-4.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -77,6 +78,8 @@ wire changed; timing on sign-off's extraction.
 \(14) Output setup, counted from the top's clock pin ('tool:' row); flat
 timing meets setup (+19.0 ps at SS) and misses hold by 3.5 ps at FF on the
 scan chain across the seam.
+
+\(15) fxc_pair on the views and GDS of the hand-off, the block's eco variant.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its
