@@ -20,10 +20,11 @@ Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst).
 The routed block is round 6, from the flow at commit 5451a99
 (runs/fxc-round-6.rst, runs/fxc-signoff-2.rst), with the swap ECO of
 runs/fxc-eco-2.rst; its sign-off run 3, on that hand-off, is the one in
-runs/signoff.csv (commit fb53e70). The pair's figures come from its round 4 on the hand-off's views and GDS
-(runs/pair-4.rst, runs/pair-3.rst), whose run is recorded beside the block's. Bench, coverage and mutant figures
-come from the sign-off run of the block. Timing is at SS in the functional
-mode (FF for hold) with scan flops, clock gates, 5% OCV and 10% on the
+runs/signoff.csv (commit fb53e70). The pair's figures come from its round 4
+on the hand-off's views and GDS (runs/pair-4.rst, runs/pair-3.rst), whose
+run is recorded beside the block's. Bench, coverage and mutant figures come
+from the sign-off run of the block. Timing is at SS in the functional mode
+(FF for hold) with scan flops, clock gates, 5% OCV and 10% on the
 typical-only SRAM views.
 
 | Target | Limit | Result | From |
