@@ -3,7 +3,8 @@ Markethill-FXC design review
 
 The plan was reviewed before design work, with concrete cases worked through
 it against the requirements. A second reading of the plan against
-the requirements found DR-14 to DR-19, and the RTL work found DR-20. The table
+the requirements found DR-14 to DR-19, the RTL work found DR-20, and flat
+timing of the routed pair found DR-21. The table
 keeps each finding that held, with the fix now in *Markethill-FXC plan* or
 *Markethill-FXC interface* and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument (``fxc_tb`` unless ``fxc_pair_tb`` is
@@ -87,23 +88,26 @@ Findings
      - Tree builder from the SW pin, M5 wire estimate, non-default rule on
        upper levels, gates placed with their registers, SRAM clock pins on the
        register tree, scripted port-register window correction.
-     - first clock-tree run (not built yet)
+     - clock-tree rounds 1 to 6; ``make check-clock`` on the routed block
+       (258.6 to 317.1 ps, skew 58.5 ps)
    * - DR-11
      - Abutted hold budget at -0.03 ns output -min fails by 1.5 ps at FF.
      - medium
      - Output -min of -0.06 ns in the locked limits.
-     - ``fxc_pair`` hold at FF on the views; flat timing script (not built
-       yet)
+     - flat timing script (``make flat-timing``): the stream and chain
+       paths meet hold at FF; see DR-21 for the scan chains
    * - DR-12
      - Inter-clock uncertainty replaces the ordinary uncertainty in OpenSTA.
      - medium
      - 60 ps setup and 40 ps hold if that model is used.
-     - ``fxc_pair`` boundary path report (not built yet)
+     - flat timing script, with 40 ps of hold uncertainty between the
+       copies' clocks
    * - DR-13
      - The bank row's 2.8 W/mm2 makes the grid read 2.3% against a 1.2% share.
      - medium
      - Strap and bump pitches derived from the 2.8 W/mm2 peak.
-     - ``signoff ir`` at both levels (not built yet)
+     - ``signoff ir`` of the block (0.44%); the pair's drop script (0.59%
+       and 0.66%), since sign-off lumps each copy's load
    * - DR-14
      - The zoomed channels of all four copies end an integration back to back
        (cycles -64 to -1); the first copy could swap only at cycle 256, so the
@@ -160,6 +164,15 @@ Findings
      - The plan now states that a zoomed burst takes the place of 304 cycles:
        the next owned burst comes at least 304 cycles after it.
      - ``workload`` and ``zoom_rate`` keep that spacing with no drop
+   * - DR-21
+     - The scan chains run from the west copy's ``scan_out`` to the east
+       copy's ``scan_in``, whose minimum delays of 0 budget nothing for the
+       copies' 30 ps clock difference: flat timing misses hold by 3.5 ps at
+       FF with the west copy early.
+     - medium
+     - Open: a lockup latch at each scan output, or the stream's -60 ps
+       minimum output delay on the scan outputs, in the next flow round.
+     - flat timing script
 
 Thin margins
 ------------
@@ -167,6 +180,7 @@ Thin margins
 - With the FFT beside the lanes, a zoomed burst holds the lanes for 204 of its
   304 cycles, so the zoom budget is no longer thin. The FFT itself has 100
   cycles after the burst's last beat is written and the FFT uses 90.
-- The row's worst drain (DR-14) leaves 72 cycles of the 6,000.
+- The row's worst drain (DR-14) leaves 82 cycles of the 6,000 in the row
+  bench's worst order (5,918 cycles).
 - The longest clock route is about 350 um, about 330 ps of insertion against
   the 350 ps cap, so it is checked at the first clock tree.
