@@ -40,6 +40,9 @@ Vector check in CI             a committed ``tests/cases/scaler`` file    exit 1
 ``make pair-ir`` (pair drop)   round 2's routed pair with round 4's       "Drop VSS: grid 0.248% ..., with the
                                block drop of 1.58%, the block's real      block's 1.58% 1.828%, over the 1.20%
                                miss                                       budget"; the flow's run step failed
+``make eco-swap``              a swap list giving a clock buffer the      "BUFx12f_ASAP7_75t_L does not have the
+                               BUFx12f master, whose outline differs      outline of BUFx16f_ASAP7_75t_SL"; the
+                                                                          stage stopped before writing a database
 LEF check of the views         a LEF without one pin; VSS moved off M7    fails, naming the pin or the layer
 ============================== ========================================== ==========================================
 
