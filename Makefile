@@ -70,6 +70,14 @@ scan-sim:
 	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_SIM_ODB) \
 		--chains $(FXC_RESULTS)/scan_chains.txt --work build/scan
 
+# Two copies in a row, each copy's clock 30 ps late in turn, as the row's clock allows.
+.PHONY: scan-sim-pair
+scan-sim-pair:
+	for late in west east; do \
+		FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_SIM_ODB) \
+			--chains $(FXC_RESULTS)/scan_chains.txt --work build/scan-pair-$$late --pair-late $$late --skew 30 || exit 1; \
+	done
+
 # FOUR-STATE SIMULATION
 .PHONY: four-state
 four-state:
@@ -111,7 +119,7 @@ signoff-pair: views pair-flow
 	signoff run signoff/fxc_pair.toml
 
 routed-checks: handoff views pair-flow
-	$(MAKE) scan-sim four-state FXC_SIM_ODB=$(FXC_HANDOFF)/6_final.odb
+	$(MAKE) scan-sim scan-sim-pair four-state FXC_SIM_ODB=$(FXC_HANDOFF)/6_final.odb
 	$(MAKE) check-liberty own-checks
 
 include $(wildcard mk/*.mk)

@@ -40,7 +40,7 @@ Port                  Dir   Width  Edge, layer  Description
 ``scan_en``           in    1      north, M5    scan shift enable
 ``scan_mode``         in    1      north, M5    test mode: clock gates open, reset bypass
 ``scan_in``           in    9      north, M5    chain inputs, 0-7 core_clk, 8 apb_clk
-``scan_out``          out   9      north, M5    chain outputs (tied low until scan is stitched)
+``scan_out``          out   9      north, M5    chain outputs, through a lockup latch each
 ===================== ===== ====== ============ ====================================================
 
 West and east ports of the stream and the chain sit at identical offsets, so
@@ -303,7 +303,14 @@ Integration notes
   boundaries.
 - The channel tables of the copies of a row should not overlap. If they do,
   every copy whose table holds the channel takes its bursts.
-- ``scan_out`` is tied low in the RTL; the flow stitches the chains.
+- ``scan_out`` is tied low in the RTL. The flow stitches the chains and ends
+  each one on a lockup latch (DLLx1, open while its clock is low), so
+  ``scan_out`` changes after the falling edge of the chain's clock at the
+  copy's own registers, half a cycle after the last flop. The next copy in a
+  row therefore takes the old bit at its rising edge with about half a cycle
+  of hold margin, less the clock difference between the two copies, and the
+  new bit a half cycle later. The 30 ps that the row's clock allows between
+  neighbours leaves both checks far from their limits in either direction.
 
 Verification figures
 --------------------

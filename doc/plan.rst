@@ -497,12 +497,38 @@ Floorplan and clocking
 Sizes
 ~~~~~
 
-About 50,000 cells at about 0.14 um2 each are 7,000 um2. The SRAMs add
+The first plan counted about 50,000 logic cells. At ``LANES`` = 6 the flow's
+flat synthesis gives 60,942 logic cells and 11,817 flops (buffers, tie cells
+and SRAMs left out), about 22% more. A synthesis that keeps the hierarchy
+(``scripts/unit_cells.py``, LVT at the slow corner, no optimization across
+units, so 57,004 cells in all) shows where they go:
+
+================== ====== ============ ======= =======
+Unit               Copies Logic cells  Flops   Share
+================== ====== ============ ======= =======
+FFT                1      20,187       4,631   35%
+Lanes              6      14,518       2,082   25%
+Accumulators       3      10,002       2,520   18%
+Registers          1      2,318        727     4%
+Drain              1      2,301        912     4%
+Scaler             1      2,162        129     4%
+Ingest             1      1,588        59      3%
+Chain pipeline     1      1,092        409     2%
+Stream pipeline    1      884          436     2%
+Operand registers  3      771          384     1%
+Staging, scheduler,       1,181        208     2%
+APB bridge, resets
+================== ====== ============ ======= =======
+
+The FFT holds the captured burst (2,048 flops) and the Z store (768), so it is
+the largest share. Synthesized on its own, as for the lane count, it gave about
+25,000 cells; inside the hierarchy it maps to 20,187.
+
+At about 0.14 um2 a cell, 61,000 cells are about 8,500 um2. The SRAMs add
 8,895 um2 (six banks of 16.72 x 84 um and two register files of
-8.36 x 28 um). At the starting utilization of 53% the core needs about
-30,000 um2, so the outline starts from about 212 x 141 um, 3:2 and wider east to west.
-The exact outline follows the first synthesis and is fixed at RTL freeze, with
-the width a multiple of the M7 strap pitch.
+8.36 x 28 um). The outline was fixed at RTL freeze at 237.6 x 153.36 um
+(36,439 um2), with the width a multiple of the M7 strap pitch, and the first
+placement started at 53% utilization.
 
 Placement
 ~~~~~~~~~

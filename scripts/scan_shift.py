@@ -50,6 +50,7 @@ module scan_bench;
     scan_in = pattern[0];
     for (cycle = 0; cycle <= {cycles}; cycle = cycle + 1) begin
       @(negedge clock);
+      #1;
       $fdisplay(stream, "%b", scan_out);
       if (cycle > {cycles} - {snapshots}) begin
 {reads}
@@ -58,6 +59,56 @@ module scan_bench;
     end
     $fclose(stream);
     $fclose(snapshot);
+    $finish;
+  end
+endmodule
+"""
+
+
+# Two copies in a row, as the pair joins them: every chain runs through the west copy and then the
+# east one. One copy's clock comes {skew} ps after the other's.
+PAIR_BENCH = """`timescale 1ns/1ps
+module scan_bench;
+  reg clock = 1'b0;
+  wire west_clock;
+  wire east_clock;
+  reg [8:0] scan_in = 9'b0;
+  wire [8:0] scan_link;
+  wire [8:0] scan_out;
+  reg [8:0] pattern [0:{cycles} + 1];
+  integer cycle;
+  integer stream;
+
+  assign #({west_delay}) west_clock = clock;
+  assign #({east_delay}) east_clock = clock;
+
+  fxc u_west (
+    .core_clk(west_clock), .apb_clk(west_clock),
+    .core_rst_n(1'b1), .apb_rst_n(1'b1),
+    .scan_mode(1'b1), .scan_en(1'b1),
+    .scan_in(scan_in), .scan_out(scan_link)
+  );
+
+  fxc u_east (
+    .core_clk(east_clock), .apb_clk(east_clock),
+    .core_rst_n(1'b1), .apb_rst_n(1'b1),
+    .scan_mode(1'b1), .scan_en(1'b1),
+    .scan_in(scan_link), .scan_out(scan_out)
+  );
+
+  always #{half} clock = ~clock;
+
+  initial begin
+    $readmemb("pattern.txt", pattern);
+    stream = $fopen("scan_out.txt", "w");
+    scan_in = pattern[0];
+    for (cycle = 0; cycle <= {cycles}; cycle = cycle + 1) begin
+      @(negedge clock);
+      #1;
+      $fdisplay(stream, "%b", scan_out);
+      scan_in = pattern[cycle + 1];
+    end
+    $fclose(stream);
     $finish;
   end
 endmodule
@@ -94,6 +145,8 @@ def read_chains(path):
             continue
         if fields[0] == "chain":
             chain = chains[int(fields[1])] = {"length": int(fields[5]), "flops": [], "inverted": None}
+        elif fields[0] == "lockup":
+            chains[int(fields[1])]["lockup"] = fields[2].replace("\\", "")
         elif fields[0] == "end":
             chains[int(fields[1])]["inverted"] = int(fields[3])
         else:
@@ -107,6 +160,9 @@ def main():
     parser.add_argument("--chains", default=f"{RESULTS}/scan_chains.txt")
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the database")
     parser.add_argument("--work", default="build/scan")
+    parser.add_argument("--pair-late", choices=["west", "east"],
+                        help="shift through two copies in a row, this one's clock coming --skew ps late")
+    parser.add_argument("--skew", type=int, default=30, help="ps")
     arguments = parser.parse_args()
 
     # INPUTS
@@ -121,7 +177,7 @@ def main():
     if sorted(chains) != list(range(9)):
         sys.exit(f"FAIL: {arguments.chains} lists chains {sorted(chains)}")
     for index, chain in chains.items():
-        if len(chain["flops"]) != chain["length"] or chain["inverted"] is None:
+        if len(chain["flops"]) != chain["length"] or chain["inverted"] is None or "lockup" not in chain:
             sys.exit(f"FAIL: chain {index} record is incomplete")
 
     # NETLIST
@@ -156,8 +212,9 @@ def main():
 
     # PATTERN
     # Each chain gets its own random bits, so a short between chains or an offset of any length shows.
+    copies = 2 if arguments.pair_late else 1
     longest = max(len(chain["flops"]) for chain in chains.values())
-    cycles = longest + MARGIN
+    cycles = copies * longest + MARGIN
     streams = {index: [random.Random(index).getrandbits(1) for _ in range(cycles + 2)] for index in chains}
     with open(f"{work}/pattern.txt", "w") as pattern:
         for cycle in range(cycles + 2):
@@ -166,13 +223,18 @@ def main():
     # BENCH
     reads = []
     for index in range(9):
-        missing = [name for name, _ in chains[index]["flops"] if name not in names]
+        missing = [name for name, _ in chains[index]["flops"] + [(chains[index]["lockup"], 0)] if name not in names]
         if missing:
             sys.exit(f"FAIL: chain {index} names {len(missing)} flops absent from the netlist, such as {missing[0]}")
         bits = ", ".join(f"dut.\\{name} .QN" for name, _ in chains[index]["flops"])
         reads.append(f'        $fdisplay(snapshot, "%b", {{{bits}}});')
     with open(f"{work}/scan_bench.v", "w") as bench:
-        bench.write(BENCH.format(cycles=cycles, half=PERIOD // 2, snapshots=SNAPSHOTS, reads="\n".join(reads)))
+        if arguments.pair_late:
+            delays = {side: arguments.skew / 1000 if side == arguments.pair_late else 0 for side in ("west", "east")}
+            bench.write(PAIR_BENCH.format(cycles=cycles, half=PERIOD // 2, west_delay=delays["west"],
+                                          east_delay=delays["east"]))
+        else:
+            bench.write(BENCH.format(cycles=cycles, half=PERIOD // 2, snapshots=SNAPSHOTS, reads="\n".join(reads)))
 
     # SIMULATION
     run(["iverilog", "-g2012", "-s", "scan_bench", "-o", f"{work}/scan_bench.vvp", f"{work}/scan_bench.v", netlist,
@@ -184,8 +246,8 @@ def main():
         if subprocess.run(["vvp", "-n", "scan_bench.vvp"], cwd=work, stdout=output, stderr=subprocess.STDOUT).returncode:
             sys.exit(f"FAIL: vvp stopped, see {log}")
     observed = [line.strip() for line in open(f"{work}/scan_out.txt")]
-    snapshots = [line.strip() for line in open(f"{work}/flops.txt")]
-    if len(observed) != cycles + 1 or len(snapshots) != 9 * SNAPSHOTS:
+    snapshots = [] if arguments.pair_late else [line.strip() for line in open(f"{work}/flops.txt")]
+    if len(observed) != cycles + 1 or len(snapshots) != (0 if arguments.pair_late else 9 * SNAPSHOTS):
         sys.exit(f"FAIL: the simulation stopped early, see {log}")
 
     # COMPARISON
@@ -194,14 +256,15 @@ def main():
     failures = 0
     for index in range(9):
         chain = chains[index]
-        length = len(chain["flops"])
+        length = copies * len(chain["flops"])
+        inverted = copies * chain["inverted"] % 2
         sent = streams[index]
         port_errors = []
         for cycle in range(length - 1, cycles + 1):
-            if observed[cycle][8 - index] != str(sent[cycle - length + 1] ^ chain["inverted"]):
+            if observed[cycle][8 - index] != str(sent[cycle - length + 1] ^ inverted):
                 port_errors.append(cycle)
         flop_errors = set()
-        for snapshot in range(SNAPSHOTS):
+        for snapshot in range(0 if arguments.pair_late else SNAPSHOTS):
             cycle = cycles - SNAPSHOTS + 1 + snapshot
             values = snapshots[9 * snapshot + index]
             for position, (name, inverted) in enumerate(chain["flops"]):
@@ -218,7 +281,9 @@ def main():
                 detail += f", {len(flop_errors)} flops off the record, first at {first} {chain['flops'][first][0]}"
             print(f"FAIL chain {index}: {length} flops, {detail}")
         else:
-            print(f"PASS chain {index}: {length} flops, {checked} bits at scan_out[{index}] and every flop at {SNAPSHOTS} cycles")
+            where = f"the {arguments.pair_late} copy {arguments.skew} ps late" if arguments.pair_late else \
+                f"every flop at {SNAPSHOTS} cycles"
+            print(f"PASS chain {index}: {length} flops, {checked} bits at scan_out[{index}] and {where}")
     if failures:
         sys.exit(f"FAIL: {failures} of 9 chains")
     print("PASS: 9 chains")

@@ -74,3 +74,8 @@ max = 3
 figure = "stream_latency_spread_cycles"
 value = "bench_max_stream_latency_cycles - bench_min_stream_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 237.6 x 153.36 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36440

@@ -44,6 +44,11 @@ names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[21]", "apb_prdata[23]",
 reason = "these read-data bits are 0 in every register of the map, the constant ID included"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends on a lockup latch, open while its clock is low, so that scan_out changes half a cycle after the last flop"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[17]", "apb_pwdata[18]",
          "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",

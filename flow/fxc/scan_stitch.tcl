@@ -117,6 +117,7 @@ set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $record "# chain clock scan_in scan_out flops"
 puts $record "# Each SDFH stores its scan input and drives its inverse, so the bit shifted in is inverted once per flop."
 puts $record "# A flop line gives its position, its name and the inversions between scan_in and its stored value."
+puts $record "# The lockup line names the latch between the last flop and scan_out, which does not invert."
 
 proc serpentine_key {x y} {
   upvar strip strip die_top die_top
@@ -187,6 +188,23 @@ dict for {clock indices} $chain_ports {
       incr position
     }
 
+    # LOCKUP LATCH
+    # The chain leaves through a latch that is open while the clock is low, so scan_out changes
+    # half a cycle after the last flop. The next copy in a row then takes the old bit at either
+    # sign of the clock difference between the two copies.
+    set last [lindex $flops end]
+    regexp {_ASAP7_75t_\w+$} [[$last getMaster] getName] flavour
+    set latch_master [[ord::get_db] findMaster DLLx1$flavour]
+    if {$latch_master eq "NULL"} { error "no lockup latch DLLx1$flavour" }
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index"]
+    $latch setLocation {*}[$last getLocation]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $previous
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set previous [odb::dbNet_create $block "scan_lockup_q_$index"]
+    [$latch findITerm Q] connect $previous
+    puts $record "lockup $index [$latch getName]"
+
     set port [$block findBTerm $scan_out]
     set tied [$port getNet]
     $port disconnect
@@ -197,3 +215,4 @@ dict for {clock indices} $chain_ports {
   }
 }
 close $record
+global_connect
