@@ -76,12 +76,15 @@ $(FXC_VIEWS_DIR)/fxc.sdc: $(FXC_VIEWS_DIR)/fxc.spef $(FXC_VIEWS_SIGNED_SDC) flow
 	mv $@.tmp $@
 
 # Each corner is written in a session of its own, since with several corners loaded every model
-# takes the slow corner's clock-to-output delays.
+# takes the slow corner's clock-to-output delays. The session also measures the block's clock tree,
+# which clock_tree.py then states on the model's clock pins.
 $(FXC_VIEWS_DIR)/fxc_%.lib: $(FXC_VIEWS_DIR)/fxc.spef $(FXC_VIEWS_WORK)/%.libs constraints/fxc_views.sdc \
-		$(FXC_VIEWS_SIGNED_SDC) flow/fxc/views/design.tcl flow/fxc/views/liberty.tcl
+		$(FXC_VIEWS_SIGNED_SDC) flow/fxc/views/design.tcl flow/fxc/views/liberty.tcl flow/fxc/views/clock_tree.py
+	rm -f $(FXC_VIEWS_WORK)/fxc_$*.tree
 	FXC_VIEWS_LIBRARIES=$(abspath $(FXC_VIEWS_WORK)/$*.libs) FXC_VIEWS_CORNER=$* \
-		FXC_VIEWS_SDC=$(CURDIR)/constraints/fxc_views.sdc \
+		FXC_VIEWS_SDC=$(CURDIR)/constraints/fxc_views.sdc FXC_VIEWS_TREE=$(abspath $(FXC_VIEWS_WORK)/fxc_$*.tree) \
 		FXC_VIEWS_OUTPUT=$(abspath $@.tmp) $(FXC_VIEWS_OPENROAD) flow/fxc/views/liberty.tcl
+	$(FXC_VIEWS_LAUNCH) python3 flow/fxc/views/clock_tree.py --liberty $@.tmp --tree $(FXC_VIEWS_WORK)/fxc_$*.tree
 	mv $@.tmp $@
 
 # LIBERTY AGAINST STA

@@ -123,6 +123,49 @@ def test_spef_without_nets_fails(reference, tmp_path):
     assert "loaded nets unannotated" in output, output
 
 
+# CLOCK TREE
+def test_edited_clock_tree_fails(reference):
+    folder, arcs, text, unedited = reference
+    start, end = timing_group(text, "core_clk", "max_clock_tree_path")
+    group = text[start:end]
+    value = float(re.search(r'cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)', group).group(1))
+    edited = group.replace(f'"{value:.5f}"', f'"{value + 20:.5f}"', 1)
+    assert edited != group
+    liberty = folder / "edited_tree.lib"
+    liberty.write_text(text[:start] + edited + text[end:])
+
+    status, output = compare(liberty, sta_arcs=arcs)
+    arc = "clock tree max of core_clk (rise)"
+    assert status != 0
+    assert re.search(re.escape(arc) + r": Liberty .* difference \+20\.0 ps", output), output
+    assert f"{arc}:" not in unedited
+
+
+def test_missing_clock_tree_fails(reference):
+    folder, arcs, text, unedited = reference
+    start, end = timing_group(text, "apb_clk", "min_clock_tree_path")
+    liberty = folder / "missing_tree.lib"
+    liberty.write_text(text[:start] + text[end:])
+
+    status, output = compare(liberty, sta_arcs=arcs)
+    assert status != 0
+    assert "clock tree min of apb_clk (rise) is timed by sta" in output, output
+
+
+def test_clock_tree_of_another_pin_fails(reference):
+    folder, arcs, text, unedited = reference
+    start, end = timing_group(text, "core_clk", "min_clock_tree_path")
+    group = text[start:end]
+    edited = group.replace('related_pin : "core_clk";', 'related_pin : "apb_clk";')
+    assert edited != group
+    liberty = folder / "foreign_tree.lib"
+    liberty.write_text(text[:start] + edited + text[end:])
+
+    status, output = compare(liberty, sta_arcs=arcs)
+    assert status != 0
+    assert "the clock tree of pin core_clk is related to apb_clk" in output, output
+
+
 # LEF
 def check_lef(lef):
     script = lef.parent / "check_lef.tcl"
