@@ -81,8 +81,16 @@ module fxc_pair_tb;
     end
   endtask
 
-  task automatic core_reset_sequence();
+  // With bit 0 of the argument set, INSTANCE (bits 9:8 for u_west, 11:10 for u_east) and
+  // CTRL.enable are written while the banks are still being cleared, so that the script can place
+  // a boundary at the clear's end.
+  task automatic core_reset_sequence(input logic [31:0] argument);
     logic [31:0] cut [PORTS];
+    bit early = argument[0];
+    logic [31:0] ctrl_value = {31'd0, early};
+    logic [31:0] instance_value [PORTS];
+    instance_value[0] = early ? {30'd0, argument[9:8]} : '0;
+    instance_value[1] = early ? {30'd0, argument[11:10]} : '0;
     hold_both();
 
     // the last read of each core is not ID, so that a stale answer would show
@@ -120,22 +128,46 @@ module fxc_pair_tb;
     @(posedge apb_clk);
     core_step();
     core_rst_n = 1'b1;
-    both(1'b0, REG_DROPS, '0, '0);
-    for (int p = 0; p < PORTS; p++)
-      if (!err[p] && rdata[p] !== 0)
-        fail($sformatf("APB %0d: DROPS read at core reset release gives %h", p, rdata[p]));
+    if (early) begin
+      both(1'b0, REG_STATUS, '0, '0);
+      for (int p = 0; p < PORTS; p++)
+        if (!err[p] && rdata[p] !== 32'h1)
+          fail($sformatf("APB %0d: STATUS read at core reset release gives %h", p, rdata[p]));
+      both(1'b1, REG_INSTANCE, instance_value[0], instance_value[1]);
+      for (int p = 0; p < PORTS; p++)
+        if (err[p])
+          fail($sformatf("APB %0d: INSTANCE write in the clear after core reset ended with PSLVERR", p));
+      both(1'b1, REG_CTRL, ctrl_value, ctrl_value);
+      for (int p = 0; p < PORTS; p++)
+        if (err[p])
+          fail($sformatf("APB %0d: CTRL write in the clear after core reset ended with PSLVERR", p));
+      $display("CHECK enabled as instances %0d and %0d, %0d cycles after core reset", instance_value[0],
+               instance_value[1], cycle - release_cycle);
+      reset_configured = 1'b1;
+    end else begin
+      both(1'b0, REG_DROPS, '0, '0);
+      for (int p = 0; p < PORTS; p++)
+        if (!err[p] && rdata[p] !== 0)
+          fail($sformatf("APB %0d: DROPS read at core reset release gives %h", p, rdata[p]));
+    end
     expect_both(REG_ID, ID_VALUE, "after core reset");
     $display("CHECK core_rst_n rose in cycle %0d, traffic in cycles n + 1 to n + 3: %b", release_cycle,
              release_traffic);
     if (release_traffic != 3'b111)
       fail("no stream or chain traffic in the first cycles after core reset");
 
-    both(1'b0, REG_STATUS, '0, '0);
+    if (!early) begin
+      both(1'b0, REG_STATUS, '0, '0);
+      for (int p = 0; p < PORTS; p++)
+        if (err[p] || rdata[p][0] !== 1'b1)
+          fail($sformatf("APB %0d: STATUS %h right after core reset, clearing expected", p, rdata[p]));
+    end
+    expect_both(REG_CTRL, ctrl_value, "after core reset");
+    both(1'b0, REG_INSTANCE, '0, '0);
     for (int p = 0; p < PORTS; p++)
-      if (err[p] || rdata[p][0] !== 1'b1)
-        fail($sformatf("APB %0d: STATUS %h right after core reset, clearing expected", p, rdata[p]));
-    expect_both(REG_CTRL, 0, "after core reset");
-    expect_both(REG_INSTANCE, 0, "after core reset");
+      if (err[p] || rdata[p] !== instance_value[p])
+        fail($sformatf("APB %0d: INSTANCE after core reset reads %h, expected %h", p, rdata[p],
+                       instance_value[p]));
     expect_both(REG_ZOOM, 0, "after core reset");
     expect_both(REG_TABLE, 0, "after core reset");
 
@@ -222,7 +254,7 @@ module fxc_pair_tb;
   task automatic run_action(input int code, input logic [31:0] argument);
     action_busy = 1'b1;
     case (code)
-      1: core_reset_sequence();
+      1: core_reset_sequence(argument);
       2: apb_reset_sequence();
       default: fail($sformatf("unknown action %0d", code));
     endcase

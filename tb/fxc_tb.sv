@@ -56,10 +56,15 @@ module fxc_tb;
                      err, want));
   endtask
 
-  task automatic core_reset_sequence();
+  // With bit 0 of the argument set, INSTANCE (bits 9:8) and CTRL.enable are written while the
+  // banks are still being cleared, so that the script can place a boundary at the clear's end.
+  task automatic core_reset_sequence(input logic [31:0] argument);
     logic [31:0] rdata;
     bit err;
     int waits;
+    bit early = argument[0];
+    logic [31:0] ctrl_value = {31'd0, early};
+    logic [31:0] instance_value = early ? {30'd0, argument[9:8]} : '0;
     wait_apb_idle(0);
     apb_hold[0] = 1'b1;
 
@@ -88,18 +93,34 @@ module fxc_tb;
     core_step();
     core_rst_n = 1'b1;
     @(posedge apb_clk);
+    if (early) begin
+      apb_transfer(0, 1'b0, REG_STATUS, '0, rdata, err, waits);
+      if (err || rdata[0] !== 1'b1)
+        fail($sformatf("STATUS set up 2 apb_clk cycles after core reset: %h, PSLVERR %0d", rdata, err));
+      apb_transfer(0, 1'b1, REG_INSTANCE, instance_value, rdata, err, waits);
+      if (err)
+        fail("INSTANCE write in the clear after core reset ended with PSLVERR");
+      apb_transfer(0, 1'b1, REG_CTRL, ctrl_value, rdata, err, waits);
+      if (err)
+        fail("CTRL write in the clear after core reset ended with PSLVERR");
+      $display("CHECK enabled as instance %0d, %0d cycles after core reset", instance_value,
+               cycle - release_cycle);
+      reset_configured = 1'b1;
+    end
     apb_transfer(0, 1'b0, REG_ID, '0, rdata, err, waits);
     if (err || rdata !== ID_VALUE)
-      fail($sformatf("read set up 2 apb_clk cycles after core reset: %h, PSLVERR %0d", rdata, err));
+      fail($sformatf("ID read after core reset: %h, PSLVERR %0d", rdata, err));
     $display("CHECK core_rst_n rose in cycle %0d, traffic in cycles n + 1 to n + 3: %b", release_cycle,
              release_traffic);
     if (release_traffic != 3'b111)
       fail("no stream or chain traffic in the first cycles after core reset");
-    apb_transfer(0, 1'b0, REG_STATUS, '0, rdata, err, waits);
-    if (err || rdata[0] !== 1'b1)
-      fail($sformatf("STATUS %h right after core reset, clearing expected", rdata));
-    read_reset_value(REG_CTRL, 0, 0);
-    read_reset_value(REG_INSTANCE, 0, 0);
+    if (!early) begin
+      apb_transfer(0, 1'b0, REG_STATUS, '0, rdata, err, waits);
+      if (err || rdata[0] !== 1'b1)
+        fail($sformatf("STATUS %h right after core reset, clearing expected", rdata));
+    end
+    read_reset_value(REG_CTRL, ctrl_value, ctrl_value);
+    read_reset_value(REG_INSTANCE, instance_value, instance_value);
     read_reset_value(REG_ZOOM, 0, 0);
     read_reset_value(REG_DROPS, 0, 0);
     read_reset_value(REG_TABLE, 0, 0);
@@ -162,7 +183,7 @@ module fxc_tb;
   task automatic run_action(input int code, input logic [31:0] argument);
     action_busy = 1'b1;
     case (code)
-      1: core_reset_sequence();
+      1: core_reset_sequence(argument);
       2: apb_reset_sequence(argument);
       default: fail($sformatf("unknown action %0d", code));
     endcase

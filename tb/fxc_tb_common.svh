@@ -96,6 +96,7 @@ localparam int OP_IDLE_LATENCY = 14;
 localparam int OP_WAIT_CLEAR = 15;
 localparam int OP_FIGURE = 16;
 localparam int OP_NOTE = 17;
+localparam int OP_AFTER_RELEASE = 18;
 
 localparam int SCRIPT_LINES = 8192;
 localparam int POOL_LINES = 8192;
@@ -161,6 +162,9 @@ logic [63:0] held_data;
 int last_out_cycle = 0;
 int last_own_out = -10;
 int release_cycle = 0;      // cycle n in which core_rst_n was first seen high
+int releases = 0;
+int action_releases = 0;    // releases before the last action started
+bit reset_configured = 1'b0;  // the reset action has enabled the copies in their clear
 bit [2:0] release_traffic;  // stream beats in n + 1 and n + 2, an upstream beat in n + 3
 int ready_run = 0;          // samples with chain_out_ready high in a row
 int mark_cycle = -1;
@@ -195,12 +199,15 @@ initial begin
 end
 
 // REPORTING
+// A failing run stops with $fatal, because $finish leaves the exit status at 0.
 task automatic finish_bench();
-  if (errors == 0)
+  if (errors == 0) begin
     $display("BENCH PASS");
-  else
+    $finish;
+  end else begin
     $display("BENCH FAIL (%0d errors)", errors);
-  $finish;
+    $fatal(1, "%s failed with %0d errors", test_name, errors);
+  end
 endtask
 
 task automatic fail(input string message);
@@ -232,13 +239,17 @@ function automatic string note_text(input int code);
 endfunction
 
 // CORE MONITOR
+function automatic bit own_tag(input logic [15:0] tag);
+  return OWN[tag[13:12]] && tag[11:6] < 6'd36;
+endfunction
+
 task automatic take_result(input logic [15:0] tag, input logic [63:0] data);
   result_t want;
   result_queue_t queue;
   int instance_number;
   last_out_cycle = cycle;
   instance_number = int'(tag[13:12]);
-  if (OWN[instance_number]) begin
+  if (own_tag(tag)) begin
     // round robin: no second own result in a row while an upstream beat waits
     if (PORTS == 1 && last_own_out == cycle - 1 && ready_run >= 4 && upstream_queue.size() > 0
         && cycle - upstream_queue[0].index >= 6)
@@ -293,8 +304,10 @@ always @(negedge core_clk) begin
   end else begin
     low = 0;
     alive++;
-    if (alive == 1)
+    if (alive == 1) begin
       release_cycle = cycle;
+      releases++;
+    end
     if (alive == 2 || alive == 3)
       release_traffic[alive - 2] = stream_in_valid;
     if (alive == 4)
@@ -365,7 +378,10 @@ end
 // UPSTREAM AND READY DRIVERS
 function automatic logic [15:0] upstream_tag(input int n);
   // instances 0 and 1 stand for the copies west of the bench's own
-  return {n[0], n[1], 1'b0, n[2], n[14:3]};
+  if (OWN != 4'b1111)
+    return {n[0], n[1], 1'b0, n[2], n[14:3]};
+  // A row owns every instance, so its upstream beats carry baselines 48 to 63 instead.
+  return {n[0], n[1], n[3:2], 2'b11, n[13:4]};
 endfunction
 
 always @(posedge core_clk) begin
@@ -576,13 +592,16 @@ task automatic run_case(input string name);
         for (int k = 0; k < 16; k++)
           send_beat(k == 0 ? int'(a) : 0, {b[15:12], 4'(k), b[7:0]}, pool[1 + 16 * int'(c) + k],
                     k == 0 && b[17], k == 0 && b[16]);
-      OP_WRITE: apb_push(int'(a[16]), '{1'b1, a[11:0], b, '0});
-      OP_READ: apb_push(int'(a[16]), '{1'b0, a[11:0], b, c[31:0]});
+      OP_WRITE: apb_push(int'(a[19:16]), '{1'b1, a[11:0], b, '0});
+      OP_READ: apb_push(int'(a[19:16]), '{1'b0, a[11:0], b, c[31:0]});
       OP_SYNC:
-        do begin
-          stream_idle();
-          wait_limit(waited, "APB transfers");
-        end while (!apb_idle(int'(a)));
+        if (int'(a) >= PORTS)
+          fail($sformatf("APB port %0d does not exist", a));
+        else
+          do begin
+            stream_idle();
+            wait_limit(waited, "APB transfers");
+          end while (!apb_idle(int'(a)));
       OP_WAIT:
         repeat (int'(a))
           stream_idle();
@@ -616,10 +635,13 @@ task automatic run_case(input string name);
         if (own_next[a] < own_base[a] + int'(b))
           own_next[a] = own_base[a] + int'(b);
       end
-      OP_ACTION:
+      OP_ACTION: begin
+        action_releases = releases;
+        reset_configured = 1'b0;
         fork
           run_action(int'(a), b);
         join_none
+      end
       OP_ACTION_WAIT: begin
         stream_idle();
         while (action_busy) begin
@@ -628,13 +650,16 @@ task automatic run_case(input string name);
         end
       end
       OP_IDLE_LATENCY: idle_latency = a[0];
-      OP_WAIT_CLEAR: begin
-        do begin
-          stream_idle();
-          wait_limit(waited, "APB transfers");
-        end while (!apb_idle(int'(a)));
-        poll_clear(int'(a));
-      end
+      OP_WAIT_CLEAR:
+        if (int'(a) >= PORTS) begin
+          fail($sformatf("APB port %0d does not exist", a));
+        end else begin
+          do begin
+            stream_idle();
+            wait_limit(waited, "APB transfers");
+          end while (!apb_idle(int'(a)));
+          poll_clear(int'(a));
+        end
       OP_FIGURE: begin
         if (errors != 0 || rate_count != int'(b))
           fail($sformatf("no rate figure: %0d errors, %0d bursts counted", errors, rate_count));
@@ -644,6 +669,21 @@ task automatic run_case(input string name);
           $display("FIGURE zoom_burst_cycles %0d", rate_min);
       end
       OP_NOTE: $display("CHECK %s", note_text(int'(a)));
+      // The next beat is placed in cycle n + a after the release of the action's core reset.
+      // A slot set now is sampled in the cycle after next, at the falling edge.
+      OP_AFTER_RELEASE: begin
+        while (releases == action_releases || !reset_configured) begin
+          stream_idle();
+          wait_limit(waited, "the core reset release");
+        end
+        while (cycle + 2 < release_cycle + int'(a))
+          stream_idle();
+        if (cycle + 2 != release_cycle + int'(a))
+          fail($sformatf("no beat can be placed %0d cycles after core reset, %0d have passed", a,
+                         cycle + 2 - release_cycle));
+        else
+          $display("CHECK beat placed in cycle n + %0d after core reset", a);
+      end
       default: begin
         fail($sformatf("unknown operation %0d at line %0d of %s", op, pc, name));
         finish_bench();
