@@ -14,8 +14,8 @@ FXC_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
 	$(if $(FXC_RTL_DIR),FXC_RTL_DIR=$(FXC_RTL_DIR))
 FXC_RESULTS = $(FXC_WORK)/results/asap7/fxc/base
-# The block is handed off from the eco variant: the routed database with the cell swaps of
-# flow/fxc/eco/swaps.tcl, which leave its wires as they are.
+# The block is handed off from the eco variant: the routed database after the swap ECO, whose
+# threshold swaps leave its wires as they are.
 FXC_HANDOFF = $(FXC_WORK)/results/asap7/fxc/eco
 
 .PHONY: synth floorplan place check-floorplan place-image clean-flow
@@ -95,8 +95,7 @@ gds: finish
 
 # HAND-OFF
 # The placer and the router repeat exactly only at the thread count of the run that is handed
-# off, and the swap list names that run's instances. Round 6 ran floorplan and placement on ten
-# threads and the stages after them on twelve.
+# off. Floorplan and placement run on ten threads and the stages after them on twelve.
 FXC_PLACE_CORES = 10
 FXC_ROUTE_CORES = 12
 
@@ -108,17 +107,23 @@ handoff:
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS, the block's views are written, and the sign-off command and the
-# own checks run on the routed results. Each sign-off run writes to build/signoff/NAME.
-.PHONY: signoff signoff-fxc signoff-pair routed-checks
-signoff: signoff-fxc signoff-pair routed-checks
+# own checks run on the routed results. The hand-off is built first, and the three parts then run
+# side by side. Each sign-off run writes to build/signoff/NAME.
+FXC_SIGNOFF_JOBS ?= 6
+PAIR_SIGNOFF_JOBS ?= 4
 
-signoff-fxc: handoff
-	signoff run signoff/fxc.toml
+.PHONY: signoff signoff-fxc signoff-pair routed-checks
+signoff: handoff
+	$(MAKE) --no-print-directory -j3 signoff-fxc signoff-pair routed-checks
+
+signoff-fxc:
+	test -s $(FXC_HANDOFF)/6_final.odb
+	signoff run signoff/fxc.toml -j $(FXC_SIGNOFF_JOBS)
 
 signoff-pair: views pair-flow
-	signoff run signoff/fxc_pair.toml
+	signoff run signoff/fxc_pair.toml -j $(PAIR_SIGNOFF_JOBS)
 
-routed-checks: handoff views pair-flow
+routed-checks: views pair-flow
 	$(MAKE) scan-sim scan-sim-pair four-state FXC_SIM_ODB=$(FXC_HANDOFF)/6_final.odb
 	$(MAKE) check-liberty own-checks
 

@@ -4,7 +4,7 @@ Markethill-FXC design review
 The plan was reviewed before design work, with concrete cases worked through
 it against the requirements. A second reading of the plan against
 the requirements found DR-14 to DR-19, the RTL work found DR-20, and flat
-timing of the routed pair found DR-21. The table
+timing of the routed pair found DR-21, and the mutant runs found DR-22. The table
 keeps each finding that held, with the fix now in *Markethill-FXC plan* or
 *Markethill-FXC interface* and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument (``fxc_tb`` unless ``fxc_pair_tb`` is
@@ -173,6 +173,18 @@ Findings
      - Open: a lockup latch at each scan output, or the stream's -60 ps
        minimum output delay on the scan outputs, in the next flow round.
      - flat timing script
+   * - DR-22
+     - The drain decodes ``final_entry`` (coarse index 22 or 23) in the zoom
+       phase too, where the index is a bin from 0 to 15. The plan's drain
+       order (entries 0 to 23 without the zoomed one, then the zoomed entry,
+       then bins 0 to 15, 1,440 beats) never returns from the bins to an
+       entry, so no legal input makes that term true there, and mutant 100,
+       which removes it, leaves every port unchanged.
+     - low
+     - None: the RTL is frozen and the term is unreachable. Mutant 100 stays
+       listed as a survivor with this reason.
+     - ``zoom_rate`` (zoomed entry 7) passes with the mutant; every drain
+       run checks the 1,440-beat order
 
 Thin margins
 ------------

@@ -21,11 +21,13 @@ check-slvt:
 check-latency:
 	python3 scripts/stream_latency.py --work $(OWN_CHECKS)/stream_latency
 
-# Two sessions run at once, one a corner.
+# Two sessions run at once, one a corner, and the modes one after the other.
 flat-timing:
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing.py --block-netlist $(FXC_CHECK_NETLIST) \
-		--block-spef $(FXC_CHECK_SPEF) --top-netlist $(PAIR_CHECK_RESULTS)6_final.v \
-		--top-spef $(PAIR_CHECK_RESULTS)6_final.spef --work $(OWN_CHECKS)/flat_timing
+	for mode in func shift; do \
+		FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing.py --mode $$mode --block-netlist $(FXC_CHECK_NETLIST) \
+			--block-spef $(FXC_CHECK_SPEF) --top-netlist $(PAIR_CHECK_RESULTS)6_final.v \
+			--top-spef $(PAIR_CHECK_RESULTS)6_final.spef --work $(OWN_CHECKS)/flat_timing/$$mode || exit 1; \
+	done
 
 own-checks: check-clock check-utilization check-slvt check-latency flat-timing
 

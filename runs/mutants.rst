@@ -45,7 +45,7 @@ Mutant 18 of the pair leaves the first flop of u_east's core reset
 synchronizer without reset, so u_east leaves every core reset one cycle
 early. Its stream and chain inputs come from u_west, which is still in
 reset then, so the only change at the pair's ports is the end of u_east's
-bank clear. We read the interface as fixing that cycle: if ``core_rst_n``
+bank clear. The interface is read as fixing that cycle: if ``core_rst_n``
 rises in cycle ``n`` the copy works from ``n + 2`` (section Resets), and in
 the 256 cycles after core reset owned bursts are dropped and boundaries are
 not acted on, so a beat 0 at the copy's stream input in ``n + 2`` to

@@ -20,7 +20,7 @@ groups that carry ``related_pin``. It fails if a clock pin has no
 measurement, if an edge is missing, or if a measured pin is not a clock pin.
 The measured values match the writer's to 0.00001 ps at every corner.
 
-We kept the whole tree (12,307 flops and 8 SRAM clock pins on ``core_clk``,
+The whole tree is kept (12,307 flops and 8 SRAM clock pins on ``core_clk``,
 55 flops on ``apb_clk``) rather than the port-path registers alone. That is
 what both groups mean to a reader of the view. The port-path range is listed
 below for the integration notes.

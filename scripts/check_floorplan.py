@@ -9,6 +9,7 @@ ASPECT_RANGE = (1.4, 1.6)
 CORE_CHAINS = 8
 APB_CHAINS = 1
 BUFFERS = ("BUF", "HB")
+LOCKUPS = ("DLL",)
 
 
 def read_settings(path):
@@ -223,8 +224,8 @@ def clock_port(iterm):
     return None
 
 
-def scan_loads(net):
-    """Scan inputs and scan output ports that a net reaches through buffers."""
+def scan_loads(net, latches=None):
+    """Scan inputs and scan output ports that a net reaches through buffers and lockup latches."""
     found, pending, seen = [], [net], set()
     while pending:
         net = pending.pop()
@@ -240,6 +241,10 @@ def scan_loads(net):
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SI":
                 found.append(inst)
+            elif inst.getMaster().getName().startswith(LOCKUPS) and iterm.getMTerm().getName() == "D":
+                if latches is not None:
+                    latches.append(inst)
+                pending.append(inst.findITerm("Q").getNet())
             elif inst.getMaster().getName().startswith(BUFFERS):
                 pending.append(inst.findITerm("Y").getNet())
     return found
@@ -254,7 +259,8 @@ def check_scan(check):
     for index in range(CORE_CHAINS + APB_CHAINS):
         expected_clock = "core_clk" if index < CORE_CHAINS else "apb_clk"
         bterm = check.block.findBTerm(f"scan_in[{index}]")
-        loads = scan_loads(bterm.getNet()) if bterm else []
+        latches = []
+        loads = scan_loads(bterm.getNet(), latches) if bterm else []
         count = 0
         while True:
             if len(loads) != 1:
@@ -264,6 +270,7 @@ def check_scan(check):
             if isinstance(load, str):
                 check.expect(load == f"scan_out[{index}]", f"chain {index} ends on {load}")
                 break
+            check.expect(not latches, f"chain {index} passes a latch before {load.getName()}")
             name = load.getName()
             if not check.expect(name not in chained, f"chain {index} reaches {name} a second time"):
                 break
@@ -271,7 +278,11 @@ def check_scan(check):
             count += 1
             clock = clock_port(load.findITerm("CLK"))
             check.expect(clock == expected_clock, f"chain {index} holds {name} clocked from {clock}")
-            loads = scan_loads(load.findITerm("QN").getNet())
+            loads = scan_loads(load.findITerm("QN").getNet(), latches)
+        # The chain leaves through one lockup latch on its own clock, so scan_out changes half a cycle late.
+        if check.expect(len(latches) == 1, f"chain {index} ends through {len(latches)} lockup latches"):
+            clock = clock_port(latches[0].findITerm("CLK"))
+            check.expect(clock == expected_clock, f"chain {index} has its lockup latch clocked from {clock}")
         lengths[expected_clock].append(count)
         print(f"chain {index} on {expected_clock}: {count} flops")
     missing = flops - chained

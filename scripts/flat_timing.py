@@ -8,7 +8,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BLOCK = "build/flow/fxc/results/asap7/fxc/base"
 TOP = "build/flow/fxc_pair/results/asap7/fxc_pair/base"
-SDC = ["constraints/fxc_pair_func.sdc", "constraints/fxc_pair_clocks.sdc", "constraints/fxc_pair_ports.sdc"]
+SDC = ["constraints/fxc_pair_{mode}.sdc", "constraints/fxc_pair_clocks.sdc", "constraints/fxc_pair_ports.sdc"]
 BLOCK_SDC = ["constraints/fxc_clocks.sdc"]
 COPIES = ("u_west", "u_east")
 CHECKS = ("setup", "hold")
@@ -26,12 +26,15 @@ def main():
     parser.add_argument("--block-spef", default=f"{BLOCK}/6_final.spef")
     parser.add_argument("--top-netlist", default=f"{TOP}/6_final.v")
     parser.add_argument("--top-spef", default=f"{TOP}/6_final.spef")
-    parser.add_argument("--sdc", nargs="+", default=SDC)
+    parser.add_argument("--mode", choices=["func", "shift"], default="func")
+    parser.add_argument("--sdc", nargs="+", help="the mode's SDC files of the pair unless given")
     parser.add_argument("--block-sdc", nargs="+", default=BLOCK_SDC)
     parser.add_argument("--difference", type=float, default=30.0, help="core_clk arrival difference in ps")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--work", default="build/own-checks/flat_timing")
     args = parser.parse_args()
+    if not args.sdc:
+        args.sdc = [path.format(mode=args.mode) for path in SDC]
 
     inputs = [args.block_netlist, args.block_spef, args.top_netlist, args.top_spef] + args.sdc + args.block_sdc
     for path in inputs:
@@ -101,8 +104,8 @@ def main():
         print(f"FAIL: {failure}")
     if failures:
         fail(f"{len(failures)} problems, logs in {args.work}")
-    print(f"PASS flat timing: setup and hold met at {' and '.join(args.corners)} with core_clk {args.difference:g} ps"
-          " apart in both directions")
+    print(f"PASS flat timing: setup and hold met in {args.mode} mode at {' and '.join(args.corners)} with core_clk"
+          f" {args.difference:g} ps apart in both directions")
 
 
 main()

@@ -64,6 +64,7 @@ export FXC_STAGING_M6_STRAPS = 0.288 0.096 1.536 0.6
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FXC_ROOT)/flow/fxc/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FXC_ROOT)/flow/fxc/lockup_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FXC_ROOT)/flow/fxc/place_check.tcl
 
 # ROUTING
@@ -78,15 +79,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
 # Timing is repaired in the post-tree hook, after the port registers' window is set and the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FXC_TREE_SDC = $(SDC_FILE)
-export FXC_HOLD_MARGIN = 5
-# Margins of the repairs after the tree and on global routes (setup in ps, slew and capacitance in
-# percent of the limits). The routed round 4 lost 31 ps of setup, and 55 pins passed the slew
-# limit, between the global-route repair and sign-off (runs/fxc-signoff-1.rst).
-export FXC_SETUP_MARGIN = 30
+# Margins of the repairs after the tree and on global routes (setup and hold in ps, slew and
+# capacitance in percent of the limits). On round 6, endpoints near their limit on global routes
+# lost up to 10.3 ps of hold and 30.5 ps of setup once routed (runs/extraction-gap.rst); 55 pins
+# of round 4 passed the slew limit between the global-route repair and sign-off.
+export FXC_HOLD_MARGIN = 11
+export FXC_SETUP_MARGIN = 31
 export FXC_SLEW_MARGIN = 20
 export FXC_CAP_MARGIN = 20
-# Ports are repaired against minimum delays this much tighter (ps); routing took up to 10 ps of
-# hold from the port paths at FF in round 4.
+# Ports are repaired against minimum delays this much tighter (ps), on top of the hold margin.
+# Routing took up to 17.2 ps of hold from the port paths at FF in round 6.
 export FXC_PORT_HOLD_MARGIN = 10
 export FXC_PORT_INSERTION = 250 350
 export FXC_MAX_INSERTION = 350

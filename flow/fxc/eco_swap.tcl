@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FXC_ROOT)/flow/fxc/eco/procs.tcl
+set start_time [clock seconds]
 
 # ROUTED DATABASE
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,50 +13,119 @@ set ::clock_tree_built 1
 source $::env(FXC_TREE_SDC)
 set_propagated_clock [all_clocks]
 fxc_eco_read_parasitics $::env(FXC_ECO_SPEF)
-fxc_eco_timing before
+set before [fxc_eco_timing before]
 
-# SWAPS
-proc fxc_eco_box {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# HOLD ENDPOINTS UNDER THE TARGET
+set target $::env(FXC_SWAP_HOLD_TARGET)
+set setup_margin $::env(FXC_SWAP_SETUP_MARGIN)
+set below [fxc_swap_hold_below $target]
+puts "ECO: [dict size $below] hold endpoints under the $target ps target"
+if {![dict size $below]} {
+  fxc_eco_pass_on "no hold endpoint is under the $target ps target" $start_time
 }
 
-# Each cell takes another threshold flavour of its own master, whose outline and pins are the
-# same, so the wires stay as they are.
-source $::env(FXC_ECO_SWAPS)
-set db [ord::get_db]
-foreach {name master_name} $fxc_eco_swaps {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  set old [$inst getMaster]
-  set new [$db findMaster $master_name]
-  if {$new eq "NULL"} {
-    error "no master $master_name"
-  }
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    error "$master_name does not have the outline of [$old getName]"
-  }
-  foreach mterm [$old getMTerms] {
-    set other [$new findMTerm [$mterm getName]]
-    if {$other eq "NULL" || [fxc_eco_box [$mterm getBBox]] ne [fxc_eco_box [$other getBBox]]} {
-      error "$master_name does not have the pin [$mterm getName] of [$old getName] in the same place"
+# SWAPS
+# A cell takes the next slower flavour of its master, and the swap is timed at once. It is taken
+# back unless the endpoint gains, the cell's own setup slack (for a clock buffer, that of every
+# path its branch launches) stays above the margin, no setup check fails, no other hold endpoint
+# loses under the target, and no slew or capacitance limit is newly broken. A slower launch
+# branch also delays the clock of the registers it captures, which the hold test catches.
+set swaps {}
+set setup_floor [expr {min(0.0, [dict get $before setup_worst])}]
+for {set pass 1} {$pass <= $::env(FXC_SWAP_PASSES)} {incr pass} {
+  set below [fxc_swap_hold_below $target]
+  if {![dict size $below]} break
+  puts "ECO pass $pass: [dict size $below] hold endpoints under $target ps"
+  set taken 0
+  foreach pin [dict keys $below] {
+    set candidates {}
+    foreach candidate [fxc_swap_candidates $pin] {
+      lassign $candidate kind inst
+      set master_name [[[sta::sta_to_db_inst $inst] getMaster] getName]
+      set new [fxc_swap_slower $master_name]
+      if {$new eq ""} {
+        puts "ECO skip: [get_full_name $inst] ($kind), no slower flavour of $master_name is loaded"
+        continue
+      }
+      set setup [fxc_swap_setup $kind $inst]
+      if {$setup < $setup_margin} {
+        puts [format "ECO skip: %s (%s), setup slack %.2f ps is under the margin" [get_full_name $inst] $kind $setup]
+        continue
+      }
+      lappend candidates [list $kind $inst $new $setup]
+    }
+    # Data cells with the most setup slack go first, then clock buffers from the register up.
+    set data [lsort -real -decreasing -index 3 [lsearch -all -inline -index 0 $candidates data]]
+    set clock [lsearch -all -inline -index 0 $candidates clock]
+    foreach candidate [concat $data $clock] {
+      lassign $candidate kind inst new
+      set slack [fxc_swap_pin_hold $pin]
+      if {$slack >= $target} break
+      set others [fxc_swap_hold_below $target]
+      set db_inst [sta::sta_to_db_inst $inst]
+      set old [fxc_swap_master $db_inst $new]
+
+      set refusal ""
+      set gained [fxc_swap_pin_hold $pin]
+      set setup [fxc_swap_setup $kind $inst]
+      set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$gained <= $slack + 0.001} {
+        set refusal [format "the endpoint moves from %.2f to %.2f ps" $slack $gained]
+      } elseif {$setup < $setup_margin} {
+        set refusal [format "its setup slack falls to %.2f ps" $setup]
+      } elseif {$worst_setup < $setup_floor} {
+        set refusal [format "the worst setup slack falls to %.2f ps" $worst_setup]
+      } elseif {[sta::max_slew_violation_count] > [dict get $before slew_count]
+                || [sta::max_capacitance_violation_count] > [dict get $before cap_count]} {
+        set refusal "a slew or capacitance limit is broken"
+      } else {
+        dict for {other other_slack} [fxc_swap_hold_below $target] {
+          if {$other eq $pin} continue
+          if {![dict exists $others $other] || $other_slack < [dict get $others $other] - 0.001} {
+            set refusal [format "%s falls to %.2f ps" [get_full_name $other] $other_slack]
+            break
+          }
+        }
+      }
+      set name [$db_inst getName]
+      if {$refusal ne ""} {
+        fxc_swap_master $db_inst $old
+        puts "ECO swap refused: $name $old -> $new, $refusal"
+        continue
+      }
+      lappend swaps [list $name $old $new]
+      incr taken
+      puts [format "ECO swap: %s %s -> %s (%s), %s hold %.2f -> %.2f ps, setup through it %.2f ps" \
+        $name $old $new $kind [get_full_name $pin] $slack $gained $setup]
     }
   }
-  if {![$inst swapMaster $new]} {
-    error "$name could not take $master_name"
-  }
-  puts "ECO swap: $name [$old getName] -> $master_name"
+  if {!$taken} break
 }
 
 # TIMING AFTER
-# The wires are unchanged, so the input SPEF still holds; the new pins' loads come from Liberty.
+# The wires are unchanged, so the input SPEF still holds; it is read again so that the result
+# does not rest on the timer's incremental update, and the new pins' loads come from Liberty.
 fxc_eco_read_parasitics $::env(FXC_ECO_SPEF)
 set after [fxc_eco_timing after]
-if {[dict get $after setup_count] || [dict get $after hold_count]} {
-  error "the swaps leave [dict get $after setup_count] setup and [dict get $after hold_count] hold violations"
+puts "ECO: [llength $swaps] swaps"
+foreach swap $swaps {
+  puts "  [join $swap { }]"
+}
+set below [fxc_swap_hold_below $target]
+if {[dict size $below]} {
+  set worst [tcl::mathfunc::min {*}[dict values $below]]
+  error [format "the swaps leave %d hold endpoints under the %s ps target, the worst at %.2f ps: %s" \
+    [dict size $below] $target $worst [join [lrange [lmap pin [dict keys $below] { get_full_name $pin }] 0 4] ", "]]
+}
+if {[dict get $after setup_count]} {
+  error "the swaps leave [dict get $after setup_count] setup violations"
+}
+if {[dict get $after slew_count] > [dict get $before slew_count]
+    || [dict get $after cap_count] > [dict get $before cap_count]} {
+  error "the swaps leave [dict get $after slew_count] slew and [dict get $after cap_count] capacitance violations"
 }
 
 # RESULT
 log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts [format "ECO run time: %d s" [expr {[clock seconds] - $start_time}]]

@@ -96,6 +96,24 @@ proc crossing_endpoint {inst} {
   return 0
 }
 
+# In func mode the latch leaves only half a cycle for the path to its pin, so it stands in the
+# top row under the pin while the placer spreads the rest, and is legalized from there.
+proc place_by_pin {inst bterm} {
+  set block [ord::get_db_block]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set top_row ""
+  foreach row [$block getRows] {
+    if {$top_row eq "" || [[$row getBBox] yMax] > [[$top_row getBBox] yMax]} { set top_row $row }
+  }
+  set origin [$top_row getOrigin]
+  set site [[$top_row getSite] getWidth]
+  set x [expr {[lindex $origin 0] + ($x - [lindex $origin 0]) / $site * $site}]
+  $inst setOrient [$top_row getOrient]
+  $inst setLocation $x [lindex $origin 1]
+  $inst setPlacementStatus FIRM
+}
+
 # DOMAINS
 set domains {}
 foreach inst [$block getInsts] {
@@ -197,8 +215,7 @@ dict for {clock indices} $chain_ports {
     set latch_master [[ord::get_db] findMaster DLLx1$flavour]
     if {$latch_master eq "NULL"} { error "no lockup latch DLLx1$flavour" }
     set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index"]
-    $latch setLocation {*}[$last getLocation]
-    $latch setPlacementStatus PLACED
+    place_by_pin $latch [$block findBTerm $scan_out]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
     set previous [odb::dbNet_create $block "scan_lockup_q_$index"]
