@@ -40,9 +40,19 @@ Vector check in CI             a committed ``tests/cases/scaler`` file    exit 1
 ``make pair-ir`` (pair drop)   round 2's routed pair with round 4's       "Drop VSS: grid 0.248% ..., with the
                                block drop of 1.58%, the block's real      block's 1.58% 1.828%, over the 1.20%
                                miss                                       budget"; the flow's run step failed
-``make eco-swap``              a swap list giving a clock buffer the      "BUFx12f_ASAP7_75t_L does not have the
-                               BUFx12f master, whose outline differs      outline of BUFx16f_ASAP7_75t_SL"; the
-                                                                          stage stopped before writing a database
+``make eco-swap``              a SPEF with every other net removed; a     stopped after the SPEF read, no database
+                               setup margin of 1,000 ps                   written; "the swaps leave 2 hold
+                                                                          endpoints under the 1 ps target"
+``scripts/extraction_gap.py``  a missing SPEF; a SPEF with half its       "... is missing", exit 1; "leaves 34057
+                               nets; an SDC without clocks                loaded drivers ... without
+                                                                          parasitics"; "no hold endpoint is timed"
+``scripts/check_floorplan.py`` round 6's placed database, whose chains    "chain 0 ends through 0 lockup latches"
+(lockup latch)                 end without a lockup latch                 and eight more, exit 1
+``scripts/scan_shift.py``      round 6's routed netlist (no lockup        "FAIL chain 8: 106 flops, 1635 of 3230
+``--pair-late``                latch), east copy 30 ps late; round 7's    bits wrong"; "FAIL: 9 of 9 chains"
+                               netlist, east copy 5,030 ps late
+Bench exit status              a wrong expected result in ``workload``    exit 1 with "BENCH FAIL" at both levels
+                               and ``pair_workload``                      (``tests/own/bench_exit``)
 LEF check of the views         a LEF without one pin; VSS moved off M7    fails, naming the pin or the layer
 ============================== ========================================== ==========================================
 

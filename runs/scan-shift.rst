@@ -125,3 +125,46 @@ Not checked
 - Shift timing. The simulation has no delays, so hold on the shift paths is
   left to static timing in the shift mode.
 - Capture, and the SLVT and RVT models, which this netlist does not use.
+
+Correction: a constant pattern
+------------------------------
+
+The pattern generator seeded a new generator for every bit, so each chain
+shifted one constant bit rather than pseudo-random bits. The runs above and
+those of the routed rounds up to round 6 therefore checked each chain's
+inversions and its flops' order against the record, but not its length: an
+offset of whole cycles left a constant stream unchanged. One generator a chain
+fixes it. With the fix, the placed database of round 7 (lockup latches at the
+chain ends) passes all nine chains, and the two-copy runs below fail on a
+one-cycle offset.
+
+Two copies in a row
+-------------------
+
+``make scan-sim-pair`` shifts through two copies joined as the pair joins
+them, so that every chain runs through the west copy and then the east one
+(3,076 to 3,078 flops, 106 on apb_clk), with one copy's clocks 30 ps after the
+other's. Cells have no delay, so a copy clocked late takes whatever its
+neighbour's ``scan_out`` shows at that moment: without a lockup latch it takes
+the new bit and the chain loses a stage.
+
+===================================== ============ ============ ==============
+Netlist                               West late    East late    East 5,030 ps
+                                                                late
+===================================== ============ ============ ==============
+Round 6, routed, no lockup latch      9 pass       9 fail       not run
+Round 7, placed, lockup latches       9 pass       9 pass       9 fail
+===================================== ============ ============ ==============
+
+Round 6's record has no lockup lines, so it was given a copy of the record
+that names each chain's last flop in their place. With the east copy late,
+chain 8 read 1,635 of 3,230 bits wrong from cycle 106, one cycle after the
+chain fills, as a lost stage predicts. With the lockup latch the east copy
+still takes the old bit, since ``scan_out`` changes only after the falling
+edge; more than half a cycle late (5,030 ps at the 10 ns shift clock) it takes
+the new one, and every chain fails. Each run took 4 to 10 minutes on one core.
+
+::
+
+   FAIL chain 8: 106 flops, 1635 of 3230 bits wrong at scan_out[8] (first at cycle 106)
+   PASS chain 8: 106 flops, 3230 bits at scan_out[8] and the east copy 30 ps late

@@ -215,7 +215,8 @@ def main():
     copies = 2 if arguments.pair_late else 1
     longest = max(len(chain["flops"]) for chain in chains.values())
     cycles = copies * longest + MARGIN
-    streams = {index: [random.Random(index).getrandbits(1) for _ in range(cycles + 2)] for index in chains}
+    generators = {index: random.Random(index) for index in chains}
+    streams = {index: [generators[index].getrandbits(1) for _ in range(cycles + 2)] for index in chains}
     with open(f"{work}/pattern.txt", "w") as pattern:
         for cycle in range(cycles + 2):
             pattern.write("".join(str(streams[index][cycle]) for index in reversed(range(9))) + "\n")
