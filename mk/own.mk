@@ -29,7 +29,7 @@ flat-timing:
 			--top-spef $(PAIR_CHECK_RESULTS)6_final.spef --work $(OWN_CHECKS)/flat_timing/$$mode || exit 1; \
 	done
 
-own-checks: check-clock check-utilization check-slvt check-latency flat-timing
+own-checks: check-clock check-utilization check-slvt check-latency flat-timing check-abutment
 
 # Each test makes a bad input in a temporary folder and passes only if its check fails on it.
 OWN_STAND_IN ?= build/flow/fxc/results/asap7/fxc/base
@@ -38,3 +38,4 @@ own-negative:
 	python3 tests/own/utilization_edited.py --results $(OWN_STAND_IN)
 	python3 tests/own/slvt_share_edited.py --database $(OWN_STAND_IN)/4_cts.odb
 	python3 tests/own/stream_latency_edited.py
+	python3 tests/own/abutment_moved_pin.py
