@@ -25,11 +25,12 @@ if {![dict size $below]} {
 }
 
 # SWAPS
-# A cell takes the next slower flavour of its master, and the swap is timed at once. It is taken
-# back unless the endpoint gains, the cell's own setup slack (for a clock buffer, that of every
-# path its branch launches) stays above the margin, no setup check fails, no other hold endpoint
-# loses under the target, and no slew or capacitance limit is newly broken. A slower launch
-# branch also delays the clock of the registers it captures, which the hold test catches.
+# A data cell or a launch clock buffer takes the next slower flavour of its master, a capture
+# clock cell the next faster one, and the swap is timed at once. It is taken back unless the
+# endpoint gains, the cell's own setup slack (for a clock cell, that of every path its branch
+# launches or captures) stays above the margin, no setup check fails, no other hold endpoint
+# loses under the target, and no slew or capacitance limit is newly broken. A clock cell also
+# moves the other paths of its registers, which the hold test catches.
 set swaps {}
 set setup_floor [expr {min(0.0, [dict get $before setup_worst])}]
 for {set pass 1} {$pass <= $::env(FXC_SWAP_PASSES)} {incr pass} {
@@ -42,10 +43,20 @@ for {set pass 1} {$pass <= $::env(FXC_SWAP_PASSES)} {incr pass} {
     foreach candidate [fxc_swap_candidates $pin] {
       lassign $candidate kind inst
       set master_name [[[sta::sta_to_db_inst $inst] getMaster] getName]
-      set new [fxc_swap_slower $master_name]
+      set new [expr {$kind eq "capture" ? [fxc_swap_faster $master_name] : [fxc_swap_slower $master_name]}]
       if {$new eq ""} {
-        puts "ECO skip: [get_full_name $inst] ($kind), no slower flavour of $master_name is loaded"
+        puts "ECO skip: [get_full_name $inst] ($kind), no [expr {$kind eq "capture" ? "faster" : "slower"}] flavour of $master_name is loaded"
         continue
+      }
+      # A clock cell high in the tree moves most of the block, and the timer's update after such a
+      # swap and its reversal was seen to leave every later slack far off, so only small branches
+      # are tried.
+      if {$kind ne "data"} {
+        set sinks [llength [fxc_swap_branch $inst]]
+        if {$sinks > $::env(FXC_SWAP_BRANCH_LIMIT)} {
+          puts "ECO skip: [get_full_name $inst] ($kind), its branch holds $sinks registers"
+          continue
+        }
       }
       set setup [fxc_swap_setup $kind $inst]
       if {$setup < $setup_margin} {
@@ -57,11 +68,13 @@ for {set pass 1} {$pass <= $::env(FXC_SWAP_PASSES)} {incr pass} {
     # Data cells with the most setup slack go first, then clock buffers from the register up.
     set data [lsort -real -decreasing -index 3 [lsearch -all -inline -index 0 $candidates data]]
     set clock [lsearch -all -inline -index 0 $candidates clock]
-    foreach candidate [concat $data $clock] {
+    set capture [lsearch -all -inline -index 0 $candidates capture]
+    foreach candidate [concat $data $clock $capture] {
       lassign $candidate kind inst new
       set slack [fxc_swap_pin_hold $pin]
       if {$slack >= $target} break
       set others [fxc_swap_hold_below $target]
+      set prior_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
       set db_inst [sta::sta_to_db_inst $inst]
       set old [fxc_swap_master $db_inst $new]
 
@@ -91,6 +104,16 @@ for {set pass 1} {$pass <= $::env(FXC_SWAP_PASSES)} {incr pass} {
       if {$refusal ne ""} {
         fxc_swap_master $db_inst $old
         puts "ECO swap refused: $name $old -> $new, $refusal"
+        # The timer's update after a clock cell's swap and reversal was seen to leave slacks far
+        # off, so a reversal that does not give back the earlier worst slack is timed afresh.
+        set restored [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {abs($restored - $prior_setup) > 0.01} {
+          fxc_eco_read_parasitics $::env(FXC_ECO_SPEF)
+          set restored [sta::time_sta_ui [sta::worst_slack_cmd max]]
+          if {abs($restored - $prior_setup) > 0.01} {
+            error [format "the reversal of %s leaves the worst setup slack at %.2f ps, not %.2f ps" $name $restored $prior_setup]
+          }
+        }
         continue
       }
       lappend swaps [list $name $old $new]

@@ -100,6 +100,20 @@ proc fxc_swap_slower {master_name} {
   return ""
 }
 
+# The next faster flavour, for a clock cell that only the capture path has.
+proc fxc_swap_faster {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
+    return ""
+  }
+  foreach faster [lreverse [lrange {SL L R} 0 [expr {[lsearch {SL L R} $flavour] - 1}]]] {
+    set name $stem$faster
+    if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+    if {[sta::find_liberty_cell $name] eq "NULL"} continue
+    return $name
+  }
+  return ""
+}
+
 proc fxc_swap_box {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -131,7 +145,8 @@ proc fxc_swap_master {inst master_name} {
 # The cells that can slow the worst hold path into a pin, as {kind instance} with the timer's
 # instance: data cells between the launching register and the endpoint, from the endpoint back,
 # then the clock buffers that the launch path has and the capture path does not, from the
-# register up.
+# register up. Last come the clock buffers and gates that only the capture path has, from the
+# register up, which gain hold by taking a faster flavour.
 proc fxc_swap_candidates {pin} {
   set end [lindex [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 \
                      -endpoint_path_count 1] 0]
@@ -149,12 +164,14 @@ proc fxc_swap_candidates {pin} {
 
   set data {}
   set clock {}
+  set launch {}
   set side data
   foreach path_pin [[$end path] pins] {
     if {$path_pin eq $start} {
       set side clock
       continue
     }
+    if {$side eq "clock"} { dict set launch $path_pin 1 }
     if {[$path_pin is_top_level_port]} continue
     set inst [$path_pin instance]
     set cell [$inst liberty_cell]
@@ -167,7 +184,21 @@ proc fxc_swap_candidates {pin} {
       lappend clock $inst
     }
   }
-  return [concat [lmap inst $data { list data $inst }] [lmap inst $clock { list clock $inst }]]
+  set capture_cells {}
+  if {$target_path ne "NULL" && $target_path ne ""} {
+    foreach path_pin [lreverse [$target_path pins]] {
+      if {[$path_pin is_top_level_port] || [dict exists $launch $path_pin]} continue
+      if {[sta::pin_direction $path_pin] ne "output"} continue
+      set inst [$path_pin instance]
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL" || $inst in $capture_cells} continue
+      if {[$cell is_buffer] || [$cell is_inverter] || [string match ICG* [$cell name]]} {
+        lappend capture_cells $inst
+      }
+    }
+  }
+  return [concat [lmap inst $data { list data $inst }] [lmap inst $clock { list clock $inst }] \
+            [lmap inst $capture_cells { list capture $inst }]]
 }
 
 proc fxc_swap_outputs {inst} {
@@ -201,16 +232,29 @@ proc fxc_swap_branch {inst} {
   return $found
 }
 
-# Worst setup slack (ps) through a data cell, or of every path that a clock buffer's branch
-# launches.
+# Worst setup slack (ps) through a data cell, of every path that a launch clock buffer's branch
+# launches, or of every path that a capture clock cell's branch captures.
 proc fxc_swap_setup {kind inst} {
   set insts [expr {$kind eq "data" ? [list $inst] : [fxc_swap_branch $inst]}]
   set worst 1e30
   foreach sink $insts {
-    foreach pin [fxc_swap_outputs $sink] {
+    set pins [expr {$kind eq "capture" ? [fxc_swap_data_inputs $sink] : [fxc_swap_outputs $sink]}]
+    foreach pin $pins {
       set slack [get_property $pin slack_max]
       if {$slack ne "" && $slack < $worst} { set worst $slack }
     }
   }
   return $worst
+}
+
+proc fxc_swap_data_inputs {inst} {
+  set pins {}
+  set iterator [$inst pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[sta::pin_direction $pin] eq "input" && [$pin net] ne "NULL"
+        && [get_property $pin lib_pin_name] ni {CLK clk}} { lappend pins $pin }
+  }
+  $iterator finish
+  return $pins
 }
