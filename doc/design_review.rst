@@ -4,7 +4,8 @@ Markethill-FXC design review
 The plan was reviewed before design work, with concrete cases worked through
 it against the requirements. A second reading of the plan against
 the requirements found DR-14 to DR-19, the RTL work found DR-20, and flat
-timing of the routed pair found DR-21, and the mutant runs found DR-22. The table
+timing of the routed pair found DR-21, the mutant runs found DR-22, and the
+pair's sign-off on round 7 found DR-23. The table
 keeps each finding that held, with the fix now in *Markethill-FXC plan* or
 *Markethill-FXC interface* and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument (``fxc_tb`` unless ``fxc_pair_tb`` is
@@ -170,9 +171,28 @@ Findings
        copies' 30 ps clock difference: flat timing misses hold by 3.5 ps at
        FF with the west copy early.
      - medium
-     - Open: a lockup latch at each scan output, or the stream's -60 ps
-       minimum output delay on the scan outputs, in the next flow round.
-     - flat timing script
+     - Each chain ends on a lockup latch (DLLx1, open while its clock is
+       low), placed under its ``scan_out`` pin, so ``scan_out`` changes half
+       a cycle after the last flop (*Markethill-FXC interface*, Integration
+       notes). Built in round 7.
+     - ``make scan-sim-pair``: round 6 loses a stage with the east copy 30 ps
+       late, round 7 passes with either copy late; flat timing of round 7's
+       pair (runs/clean-rebuild.rst)
+   * - DR-23
+     - The lockup latch launches ``scan_out`` on the falling edge, while the
+       block's func-mode budgets for the scan ports assume a rising-edge
+       launch (the next copy's ``scan_in`` is budgeted to arrive at 30% of the
+       cycle). The pair's sign-off on round 7's views misses setup in func
+       mode by 242.9 ps at SS from ``u_west/scan_out[4]`` to
+       ``u_east/scan_in[4]``, and the pair's ``scan_out`` misses its output
+       budget by 284.2 ps.
+     - medium
+     - Open. In func mode ``scan_en`` is 0 and every scan flop takes D, so
+       these setup paths carry nothing that is captured; either a setup-only
+       false path on the scan ports in func mode, with that proof written
+       beside it, or func-mode scan budgets that count the half cycle, in
+       the next flow round.
+     - pair sign-off (runs/clean-rebuild.rst)
    * - DR-22
      - The drain decodes ``final_entry`` (coarse index 22 or 23) in the zoom
        phase too, where the index is a bin from 0 to 15. The plan's drain

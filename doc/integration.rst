@@ -10,8 +10,10 @@ to copy. Ports, registers and behaviour are in *Markethill-FXC interface*,
 and the sizes and budgets are derived in *Markethill-FXC plan*.
 
 Timing, clock insertion, skew and drop figures below are those of round 6,
-whose ``eco`` variant is the current hand-off. Each names its run record, and
-each will change with the next flow round.
+whose ``eco`` variant is the signed-off hand-off, unless round 7 is named.
+Round 7 adds the scan lockup latches but did not pass sign-off
+(runs/clean-rebuild.rst). Each figure names its run record, and each will
+change with the next flow round.
 
 Block and hand-off set
 ----------------------
@@ -296,7 +298,18 @@ The next copy then takes the old bit at its rising edge with about half a
 cycle of hold margin, less the clock difference between the two copies, and
 the new bit half a cycle later. The latch came after round 6, so the round 6
 views still launch ``scan_out`` at the rising edge, and the pair's hold miss
-at FF (see Neighbour difference) stands until a round with the latches.
+at FF (see Neighbour difference) stands on that hand-off.
+
+Round 7 has the latches (runs/fxc-round-7.rst). Its routed netlist shifts
+all nine chains through two copies with either copy's clock 30 ps late
+(``make scan-sim-pair``, runs/scan-shift.rst). The falling-edge launch has a
+cost in func mode, where the block's budgets for the scan ports still assume
+a rising-edge launch: on round 7's views the pair's sign-off misses setup from
+``u_west/scan_out[4]`` to ``u_east/scan_in[4]`` by 242.9 ps at SS, and the
+pair's own ``scan_out`` misses its output budget by 284.2 ps (DR-23 in
+*Markethill-FXC design review*). With ``scan_en`` at 0 no scan flop takes
+that data, and the chip's functional timing should treat the scan ports so
+until the block's constraints settle it.
 
 The block's constraints give the scan ports 30% of the period as input and
 output delay (3 ns in the shift mode) and a minimum of 0. Capture has no

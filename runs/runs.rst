@@ -34,6 +34,10 @@ P1    pair to GDS (6)    -155.7    -8,542      n/r    0          0     73,044   
 P2    pair to GDS (9)    met       0           -150.8 0          0     73,033        runs/pair-2.rst
 P3    pair to GDS (13)   -1.6 (14) 0           -140.0 0          0     n/r           runs/pair-3.rst
 P4    pair to GDS (15)   -1.6 (14) 0           -140.0 0          0     n/r           runs/pair-4.rst
+C7    clock tree (16)    +31.0     0           +9.8   n/a        n/a   n/r           runs/fxc-round-7.rst
+G5    global route (16)  +29.5     0           +10.2  0          n/a   n/r           runs/fxc-round-7.rst
+R4    detailed route     +31.7     0           -2.1   0          0     n/r           runs/fxc-round-7.rst
+E3    swap ECO (17)      +31.7     0           +1.8   0          0     10,648 (18)   runs/clean-rebuild.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -80,6 +84,15 @@ timing meets setup (+19.0 ps at SS) and misses hold by 3.5 ps at FF on the
 scan chain across the seam.
 
 \(15) fxc_pair on the views and GDS of the hand-off, the block's eco variant.
+
+\(16) Built by ``make signoff`` from a clean checkout of a91a569: lockup
+latches at the chain ends, repair margins of 11 ps hold and 31 ps setup.
+
+\(17) One leaf buffer made LVT and two clock gates SLVT (commit b8651c7);
+sign-off's figures. Sign-off failed on the bare ``scan_mode`` net's slew and
+one lockup latch's clock slew.
+
+\(18) Sign-off's cell area (standard cells without the SRAMs).
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

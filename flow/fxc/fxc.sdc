@@ -15,6 +15,13 @@ if {[llength $unmatched]} {
 # on global routes without end.
 unset_case_analysis [get_ports scan_en]
 
+# Before the tree, scan_mode is left free as well. buffer_ports and repair_design leave a constant
+# input unbuffered, and round 7 reached routing with 165 clock-gate and bypass pins on the bare
+# port, 3.2 ns of slew at each.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  unset_case_analysis [get_ports scan_mode]
+}
+
 # PORT HOLD MARGIN
 # The minimum port delays are set again FXC_PORT_HOLD_MARGIN tighter, so that hold repair leaves the
 # port paths room for what routing takes. Sign-off reads the committed values.

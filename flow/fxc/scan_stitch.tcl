@@ -209,7 +209,9 @@ dict for {clock indices} $chain_ports {
     # LOCKUP LATCH
     # The chain leaves through a latch that is open while the clock is low, so scan_out changes
     # half a cycle after the last flop. The next copy in a row then takes the old bit at either
-    # sign of the clock difference between the two copies.
+    # sign of the clock difference between the two copies. The latch takes the ungated clock, so
+    # that the tree reaches it from its neighbours under the pins; on the last flop's leaf net
+    # (round 7) its clock pin saw 62.7 ps of slew at TT.
     set last [lindex $flops end]
     regexp {_ASAP7_75t_\w+$} [[$last getMaster] getName] flavour
     set latch_master [[ord::get_db] findMaster DLLx1$flavour]
@@ -217,7 +219,7 @@ dict for {clock indices} $chain_ports {
     set latch [odb::dbInst_create $block $latch_master "scan_lockup_$index"]
     place_by_pin $latch [$block findBTerm $scan_out]
     [$latch findITerm D] connect $previous
-    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    [$latch findITerm CLK] connect [net_of $clock]
     set previous [odb::dbNet_create $block "scan_lockup_q_$index"]
     [$latch findITerm Q] connect $previous
     puts $record "lockup $index [$latch getName]"

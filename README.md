@@ -8,111 +8,111 @@ results a boundary onto the row's result chain. The chip arrays sixteen
 copies by abutment. The macro (`fxc`) is hardened on ASAP7 at 1.0 GHz with
 eight SRAMs; `fxc_pair` is the two-copy abutted top.
 
-![fxc, detail-routed](runs/fxc-layout.png)
+![fxc round 7, detail-routed](runs/fxc-layout.png)
 
-The specification is [doc/plan.rst](doc/plan.rst) with
-[doc/interface.rst](doc/interface.rst); the review table is
-[doc/design_review.rst](doc/design_review.rst).
+The picture is round 7, the routed block of the clean rebuild
+(runs/clean-rebuild.rst). The specification is [doc/plan.rst](doc/plan.rst)
+with [doc/interface.rst](doc/interface.rst); the review table is
+[doc/design_review.rst](doc/design_review.rst), and the notes for chip
+integration are [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Placement figures come from commit 2528255 (round 4, runs/fxc-place-4.rst).
-The routed block is round 6, from the flow at commit 5451a99
-(runs/fxc-round-6.rst, runs/fxc-signoff-2.rst), with the swap ECO of
-runs/fxc-eco-2.rst; its sign-off run 3, on that hand-off, is the one in
-runs/signoff.csv (commit fb53e70). The pair's figures come from its round 4
-on the hand-off's views and GDS (runs/pair-4.rst, runs/pair-3.rst), whose
-run is recorded beside the block's. Bench, coverage and mutant figures come
-from the sign-off run of the block. Timing is at SS in the functional mode
-(FF for hold) with scan flops, clock gates, 5% OCV and 10% on the
-typical-only SRAM views.
+Two routed hand-offs stand. Round 6 (flow at commit 5451a99 with the swap ECO
+of runs/fxc-eco-2.rst) is the one signed off: its sign-off run 3 ends SIGNOFF
+PASS and is the block's row of runs/signoff.csv (commit fb53e70). Its scan
+chains have no lockup latch, so two abutted copies miss hold across the seam
+(DR-21). Round 7 adds the lockup latches and the margins of
+runs/extraction-gap.rst; `make signoff` built it from a clean checkout of
+commit a91a569 up to the routed database, and the ECO and everything after it
+ran at commit b8651c7 (runs/clean-rebuild.rst, runs/fxc-round-7.rst). Its
+sign-off ends SIGNOFF FAIL on two faults of the flow, both fixed in the flow
+since and not yet rebuilt. Bench, coverage and mutant figures come from the
+sign-off runs of the block. Timing is at SS in the functional mode (FF for
+hold) with scan flops, clock gates, 5% OCV and 10% on the typical-only SRAM
+views, on sign-off's extraction.
 
-| Target | Limit | Result | From |
+| Target | Limit | Round 6 (signed off) | Round 7 (clean rebuild) |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 ns, WNS >= 0 | +18.77 ps on sign-off's extraction, before and after the ECO | runs/fxc-signoff-2.rst, runs/fxc-eco-2.rst |
-| Hold at FF | >= 0 | +0.29 ps after the swap ECO (-1.03 ps on one register path before it), on sign-off's extraction | runs/fxc-eco-2.rst |
-| Slew | 320 ps data, 60 ps clock pins at TT | no data pin over; clock pins at most 37.1 ps | runs/fxc-signoff-2.rst |
-| Cells | about 50,000 | 65,653 synthesized (LANES = 6; 61,221 logic cells in sign-off's count) | runs/lanes.rst |
-| Starting utilization | 53% | 53.6% (`make check-utilization` on the routed database) | runs/fxc-signoff-2.rst |
-| Outline | about 3:2 | 237.6 x 153.36 um (1.55) | flow/fxc/config.mk |
-| SLVT share | at most 35% | 3.2% of cells (5.5% of cell area), routed database | `make check-slvt` |
-| Burst interval, 400 coarse bursts | 96 cycles | 96 | runs/fxc-signoff-2.rst |
-| Burst interval, 400 zoomed bursts | 304 cycles | 304 | runs/fxc-signoff-2.rst |
-| Drain of 5,760 beats | 6,000 cycles | 5,762 with one copy; 5,894 for a row of four in the plan's worst case, 5,918 in the worst order (`make row-bench`) | runs/fxc-signoff-2.rst, runs/row-drain.rst |
-| Stream pass-through latency | 3, equal in every copy | 3 in every run; 6 across the pair, 12 across a row of four | runs/fxc-signoff-2.rst, `make check-latency`, runs/row-drain.rst |
-| Line and branch coverage | 90% | fxc 99.9% lines, 98.6% branches; fxc_pair 99.9% and 99.3% (in CI) | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30 and 16 of 20; fxc_pair 27 of 30 and 17 of 20 | runs/mutants.rst |
-| Stream and chain port delays | 350 ps | in the SDC, against the registers' mean clock arrival | constraints/ |
-| Clock insertion at every flop | 350 ps from the clock pin | 258.6 to 317.1 ps on extracted parasitics (`make check-clock`) | runs/fxc-signoff-2.rst |
-| Insertion at port registers | 250 to 350 ps | 258.6 to 305.1 ps, extracted | runs/fxc-signoff-2.rst |
-| Clock skew | 80 ps | 58.5 ps, extracted | runs/fxc-signoff-2.rst |
-| Global route | no overflow | none after two extra iterations, M2 to M7 | runs/fxc-round-6.rst |
-| Detailed route | no violation | none, after 57 min on twelve threads | runs/fxc-signoff-2.rst |
-| DRC and LVS | clean | pass in the sign-off run (the kit's deck on the windows that sign-off draws; LVS by tracing metal to pins) | runs/fxc-signoff-2.rst |
-| Static IR drop | 0.8% in the block, 1.2% in the pair | block 0.44% (3.05 mV); pair 0.59% (VDD) and 0.66% (VSS) by the pair's drop script with each copy's load spread along its pins, 1.55% and 2.02% in sign-off, whose model hangs each copy's load on one node a pin ('tool:' row) | runs/fxc-signoff-2.rst, runs/pair-3.rst |
-| Power | recorded | 84.73 mW at TT on the bench workload | runs/fxc-signoff-2.rst |
-| Liberty views | SS, TT, FF within 10 ps of the block's STA | largest difference 1.43 ps over 1,594 arcs (`make check-liberty`) | runs/fxc-signoff-2.rst |
-| Pair, flat timing with 30 ps clock difference | setup and hold at SS and FF | setup +19.0 ps at SS; hold -3.5 ps at FF with the west copy early, on the scan chain across the seam (missed) | runs/pair-3.rst |
-| Scan shift, nine chains | every chain flushes | all nine pass on the detail-routed netlist (`make scan-sim`) | runs/fxc-signoff-2.rst |
-| Four-state simulation | no control output unknown after reset | RTL and the detail-routed netlist pass (`make four-state`) | runs/fxc-signoff-2.rst |
+| core_clk setup at SS | 1.0 ns, WNS >= 0 | +18.77 ps | +31.70 ps |
+| Hold at FF | >= 0 | +0.29 ps after the swap ECO | +1.84 ps after the swap ECO |
+| Slew | 320 ps data, 60 ps clock pins at TT | met; clock pins 37.1 ps | missed: 182 pins on the unbuffered `scan_mode` net (3.25 ns), one lockup latch's clock pin at 62.7 ps |
+| Cells | about 50,000 (60,942 logic cells at LANES = 6, doc/plan.rst) | 65,653 synthesized, 61,221 logic cells | the same synthesis |
+| Outline | 237.6 x 153.36 um, at most 36,440 um2 | 36,438 um2 | 36,438 um2 |
+| Starting utilization | 53% | 53.6% (`make check-utilization`) | 56.1% in sign-off's count |
+| Burst interval, 400 coarse / zoomed bursts | 96 / 304 cycles | 96 / 304 | 96 / 304 |
+| Drain of 5,760 beats | 6,000 cycles | 5,762 with one copy; a row of four 5,894, worst order 5,918, with upstream traffic 5,924 (`make row-bench`, runs/row-drain.rst) | same RTL |
+| Stream pass-through latency | 3, equal in every copy | 3; 6 across the pair | same RTL |
+| Line and branch coverage | 90% | fxc 99.9% and 98.6%; fxc_pair 99.9% and 99.3% | fxc 99.9% and 98.6% |
+| Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30, 16 of 20; fxc_pair 28 of 30, 17 of 20 (runs/mutants.rst) | fxc 29 of 30, 16 of 20 |
+| Clock insertion at SS | 350 ps at every flop, 250 to 350 ps at port registers, skew 80 ps | 258.6 to 317.1 ps, ports 258.6 to 305.1, skew 58.5 ps (`make check-clock`) | mean 311.1 ps, skew 70.5 ps in sign-off |
+| Global and detailed route | no overflow, no violation | none, 57 min on twelve threads | none, 63 min on twelve threads |
+| DRC and LVS | clean | pass | pass |
+| Static IR drop | 0.8% in the block, 1.2% in the pair | 0.44%; pair 0.59% and 0.66% by the pair's drop script | 0.48% |
+| Power | recorded | 84.73 mW at TT on the bench workload | 85.10 mW |
+| Liberty views | within 10 ps of the block's STA at SS, TT and FF | 1.43 ps over 1,594 arcs (`make check-liberty`) | see runs/clean-rebuild.rst |
+| Scan across two copies, either clock 30 ps late | every chain shifts | round 6 loses a stage with the east copy late (`make scan-sim-pair`) | passes both ways on the placed netlist (runs/scan-shift.rst) |
 
 ## What is closed and what is open
 
 Closed: the specification, the NumPy model and its vectors, the full RTL of
-`fxc` and `fxc_pair`, both testbenches (eleven runs on `fxc`, ten on
-`fxc_pair`) and a four-copy row bench for the worst-case drain, coverage in
-CI at both levels, the constraints of both modes, the flow of `fxc` from
-synthesis to a routed GDS with no router violation (floorplan, pins, power
-grid with its own grid over the staging register files, scan swap and
-stitch, the tree with its SRAM lead, branch balance and port-register
-window, timing repair at both corners with margins), a scripted swap ECO,
-the hand-off views with their Liberty check, and the pair's flow to a routed
-GDS with the block's GDS merged in. The RTL is frozen at commit 28d2469
-(doc/plan.rst, section RTL freeze). Make targets write every hand-off view,
-run the own checks, and run the pair's flow.
+`fxc` and `fxc_pair` (frozen at commit 28d2469, doc/plan.rst, section RTL
+freeze), the testbenches (eleven runs on `fxc`, ten on `fxc_pair`, a
+four-copy row bench with upstream traffic, backpressure and two seeds), every
+failing bench run ending with a non-zero status, coverage and mutants in CI,
+the constraints of both modes, the flow of `fxc` from synthesis to a routed
+GDS with lockup latches at the chain ends, a swap ECO that finds its cells
+through the timer (the rerouting ECO, which never converged, is removed),
+the hand-off views with the block's clock insertion on their clock pins,
+the pair's flow to a routed GDS, the hand-off set (`make handoff-set`) and
+the abutment check, and the integration notes. The repair margins come from
+a measured gap between global-route estimates and the routed extraction,
+which sign-off's extraction equals exactly (runs/extraction-gap.rst). CI runs
+its independent steps side by side: 23 minutes for twelve steps on a loaded
+machine at commit b8651c7 (runs/ci.rst).
 
-`fxc` is signed off: sign-off run 3 of its hand-off (the routed database of
-round 6 with the swap ECO) ends SIGNOFF PASS with 28 checks passed and its
-figures recorded in runs/signoff.csv (runs/fxc-eco-2.rst). Its own checks
-(clock insertion, utilization, SLVT share, Liberty views, scan shift,
-four-state) pass on the routed database.
+`fxc` was signed off on round 6 (SIGNOFF PASS, 28 checks). That hand-off
+predates the lockup latches.
 
-Open (each sign-off item is in signoff/pending):
-- `fxc_pair` is not signed off. Its run on the hand-off ends SIGNOFF OPEN
-  with 25 checks passed, `levels` among them, and its figures recorded in
-  runs/signoff.csv; what stays open is under 'tool:' rows (runs/pair-4.rst).
-- At the pair, sign-off counts the outer ports' budgets from the top's clock
-  pin, since its mean clock arrival leaves macros out: hold at the inputs
-  reads about -140 ps at FF and output setup -1.56 ps at SS, both from the
-  copies' own tree insertion. The abutted seam nets have no wire to extract,
-  and the drop check hangs each copy's power on one node of each M7 pin.
-  These are 'tool:' rows; the flat timing script and the pair's drop script
-  (0.59% and 0.66% with the block's 0.44%) stand in.
-- Flat timing of the pair at FF misses hold by 3.5 ps with the west copy's
-  clock 30 ps early, on the scan chain from the west copy's `scan_out` to the
-  east copy's `scan_in`: the scan ports budget no hold for the copies' clock
-  difference. A lockup latch at each scan output, or the stream's -60 ps
-  minimum output delay on the scan outputs, closes it in a new flow round.
-- Five surviving mutants of `fxc` and six of `fxc_pair`, each traced in
-  runs/mutants.rst; the benches do not kill them yet.
-- The row bench covers one worst-case arrangement with one data seed, no
-  upstream traffic and no backpressure (runs/row-drain.rst).
-- The design is about 22% over the planned 50,000 logic cells.
+Open (sign-off items also in signoff/pending):
+- Round 7, the first clean rebuild, ends SIGNOFF FAIL on `electrical` and
+  `clocks` (runs/clean-rebuild.rst): the flow's SDC held `scan_mode` at 0
+  from placement on, so its port was never buffered, and each lockup latch
+  took a leaf clock net that reaches across the block. The flow now frees
+  `scan_mode` until the tree is built and clocks each latch from its chain's
+  ungated clock. A new round and a clean rebuild that is not interrupted are
+  needed; the rebuild of round 7 ran its ECO stage and the steps after it at
+  a later commit (b8651c7) than the flow (a91a569).
+- DR-23: the lockup latches launch `scan_out` on the falling edge, and the
+  scan ports' func-mode budgets do not count that half cycle. The pair's
+  sign-off on round 7's views misses setup by 242.9 ps at SS from
+  `u_west/scan_out[4]` to `u_east/scan_in[4]` in func mode, where `scan_en`
+  is 0 and no scan flop captures it.
+- `fxc_pair` is not signed off. Its outer ports' budgets count from the top's
+  clock pin (sign-off's mean clock arrival leaves macros out, also with the
+  copies' insertion stated on their Liberty clock pins, runs/views-insertion.rst),
+  and the abutted seam nets have no wire to extract. These are 'tool:' rows;
+  flat timing stands in. The pair's drop check passed on round 7's views.
+- Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
+  mutant 100 is unreachable logic (DR-22).
+- The design is about 22% over the planned 50,000 logic cells (doc/plan.rst,
+  section Sizes).
 
 ## Running it
 
-The test command is `make ci` (what `.ci/run` calls). It runs the model's
-unit tests, the vector check, the unit benches, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the four-copy row bench, the flow of `fxc`
-through global placement with its own checks, `signoff run --early` on the
-placed `fxc` and on the synthesized `fxc_pair`, and the floorplan check
-(`scripts/check_floorplan.py`).
+The test command is `make ci` (what `.ci/run` calls). In four groups side by
+side it runs the model's unit tests, the vector check, the unit benches,
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+four-copy row bench, a planted bench error that must end with a non-zero
+status, the flow of `fxc` through global placement with its own checks,
+`signoff run --early` on the placed `fxc` and on the synthesized `fxc_pair`,
+and the floorplan check (`scripts/check_floorplan.py`).
 
 Tools it needs, all used where they are installed: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with
-read_slang, Verilator 5, Python 3 with NumPy and pytest (`.ci/run`
-installs Debian's `python3-pytest`).
+read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy, and pytest
+(`.ci/run` installs it with pip in a virtual environment under build/).
 
 | Target | What it does |
 |---|---|
@@ -128,9 +128,12 @@ installs Debian's `python3-pytest`).
 | `make views`, `make check-liberty` | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin order of the routed block in build/views/fxc, and their comparison with the block's own STA |
 | `make own-checks`, `make own-negative` | clock insertion, utilization, SLVT share, stream latency and flat timing of the pair; and the same checks on bad inputs |
 | `make pair-flow`, `make pair-timing`, `make pair-ir` | the pair from synthesis to GDS on the block's views, its timing with either copy 30 ps late, and its drop at the bump array |
-| `make handoff`, `make eco-swap` | the routed block with the cell swaps of flow/fxc/eco/swaps.tcl, written as the `eco` variant that is handed off |
-| `make eco` | the rerouting ECO stage (repair on extracted parasitics, reroute), written as the `eco-route` variant; its reroute does not converge yet |
+| `make handoff`, `make eco-swap` | the routed block at the hand-off's thread counts, then the swap ECO, which finds the hold endpoints under its target through the timer and gives cells on their paths another threshold flavour of the same outline; written as the `eco` variant that is handed off |
+| `make handoff-set`, `make check-abutment` | the set handed to chip integration in build/handoff, with a manifest; two copies' LEF abutted and every seam pin held to its partner |
+| `make scan-sim-pair` | scan shift through two copies in a row, each copy's clock 30 ps late in turn |
+| `python3 scripts/extraction_gap.py` | every endpoint of a routed database on the flow's and on sign-off's parasitics, and against the global-route estimate |
+| `make drop-study` | the pair's drop under sign-off's load model for a set of chip-grid changes (runs/pair-drop-study.rst) |
 | `make row-bench`, `make row-bench-negative` | four abutted copies in the worst case of the drain, and the same run failing at a 5,000-cycle limit |
 | `make layout-image` | the pictures in runs/ from the flow's own final pictures |
 | `make pair-bumps` | the pair's drop analysis at its bump array, and the bump list that sign-off reads |
-| `make signoff` | both levels to GDS from a clean checkout, the views, `signoff run` at both levels and every own check on the routed results |
+| `make signoff` | both levels to GDS from a clean checkout, then side by side `signoff run` at both levels, and the views, the pair's flow and every own check on the routed results |
