@@ -187,12 +187,16 @@ Findings
        ``u_east/scan_in[4]``, and the pair's ``scan_out`` misses its output
        budget by 284.2 ps.
      - medium
-     - Open. In func mode ``scan_en`` is 0 and every scan flop takes D, so
-       these setup paths carry nothing that is captured; either a setup-only
-       false path on the scan ports in func mode, with that proof written
-       beside it, or func-mode scan budgets that count the half cycle, in
-       the next flow round.
-     - pair sign-off (runs/clean-rebuild.rst)
+     - In func mode ``scan_en`` is 0 and every scan flop takes D, so these
+       setup paths carry nothing that is captured. The func-mode constraints
+       of both levels declare the setup paths from ``scan_in`` and to
+       ``scan_out`` false (at the pair also into ``u_east``'s ``scan_in``),
+       with that reason beside them; the hold checks stay, and the shift mode
+       times the ports in full.
+     - the pair's sign-off (``--only slack``) on round 7's views with these
+       constraints: no setup miss in func mode; the block's early sign-off on
+       a placement of the current flow passes ``sdc``, ``exceptions`` and
+       ``constrained`` (runs/clean-rebuild.rst)
    * - DR-22
      - The drain decodes ``final_entry`` (coarse index 22 or 23) in the zoom
        phase too, where the index is a bin from 0 to 15. The plan's drain

@@ -308,8 +308,9 @@ a rising-edge launch: on round 7's views the pair's sign-off misses setup from
 ``u_west/scan_out[4]`` to ``u_east/scan_in[4]`` by 242.9 ps at SS, and the
 pair's own ``scan_out`` misses its output budget by 284.2 ps (DR-23 in
 *Markethill-FXC design review*). With ``scan_en`` at 0 no scan flop takes
-that data, and the chip's functional timing should treat the scan ports so
-until the block's constraints settle it.
+that data, so the func-mode constraints of the block and the pair now declare
+those setup paths false and keep their hold checks. The chip's func-mode
+constraints should treat its scan pins the same way.
 
 The block's constraints give the scan ports 30% of the period as input and
 output delay (3 ns in the shift mode) and a minimum of 0. Capture has no

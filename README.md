@@ -85,9 +85,12 @@ Open (sign-off items also in signoff/pending):
   a later commit (b8651c7) than the flow (a91a569).
 - DR-23: the lockup latches launch `scan_out` on the falling edge, and the
   scan ports' func-mode budgets do not count that half cycle. The pair's
-  sign-off on round 7's views misses setup by 242.9 ps at SS from
+  full sign-off on round 7's views missed setup by 242.9 ps at SS from
   `u_west/scan_out[4]` to `u_east/scan_in[4]` in func mode, where `scan_en`
-  is 0 and no scan flop captures it.
+  is 0 and no scan flop takes it. The func-mode constraints now declare
+  those setup paths false, hold checks kept; with them the pair's slack
+  check on the same views has no setup miss across the seam. No whole run
+  has them yet.
 - `fxc_pair` is not signed off. Its outer ports' budgets count from the top's
   clock pin (sign-off's mean clock arrival leaves macros out, also with the
   copies' insertion stated on their Liberty clock pins, runs/views-insertion.rst),
