@@ -53,6 +53,12 @@ Vector check in CI             a committed ``tests/cases/scaler`` file    exit 1
                                netlist, east copy 5,030 ps late
 Bench exit status              a wrong expected result in ``workload``    exit 1 with "BENCH FAIL" at both levels
                                and ``pair_workload``                      (``tests/own/bench_exit``)
+``scripts/check_abutment.py``  a LEF with ``stream_in_data[5]`` one       fails on each of eight bad inputs
+                               M4 track north; a pin on another           (``tests/own/abutment_moved_pin.py``,
+                               layer; a removed pin; a moved              runs/handoff-set.rst)
+                               pin-order row; four unreadable inputs
+``scripts/flat_timing.py``     the block's SPEF with its nets cut         "67552 loaded drivers have no
+                                                                          parasitics" (runs/handoff-set.rst)
 LEF check of the views         a LEF without one pin; VSS moved off M7    fails, naming the pin or the layer
 ============================== ========================================== ==========================================
 
@@ -60,8 +66,8 @@ The clock insertion, utilization, SLVT and latency cases run with ``make
 own-negative`` on the flow's own clock-tree database; on round 4's they
 failed as listed (insertion 366.6 ps and one port register at 0.0 ps for the
 moved register). The Liberty and LEF cases run with ``make test-views``.
-The flat timing script (``make flat-timing``) has no bad-input case of its
-own yet; on a hand-written two-copy top it failed on real hold misses.
+The flat timing script also failed on the real hold miss of round 6's pair
+(DR-21).
 
 The supply check also stopped two real flow runs, on tie cells placed off the
 rows and on unconnected placement buffers, both since fixed in the flow.

@@ -74,7 +74,11 @@ def netlist_sources(database, netlist, flow_home, work):
         f"{work}/yosys.log")
     with open(f"{work}/own_cells.v", "w") as models:
         for master in sorted(masters):
-            if master.startswith("ICG") and master != "ICGx1_ASAP7_75t_L":
+            # Other threshold flavours of the clock gate, which the swap ECO may leave, behave alike.
+            if re.fullmatch(r"ICGx1_ASAP7_75t_(SL|R)", master):
+                models.write(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
+                             "  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n")
+            elif master.startswith("ICG") and master != "ICGx1_ASAP7_75t_L":
                 fail(f"no model for the clock gate {master}")
             if master.startswith("TAPCELL"):
                 models.write(f"module {master};\nendmodule\n")
