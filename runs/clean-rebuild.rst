@@ -84,3 +84,47 @@ Timed endpoints                  52,504        52,528
 
 The sign-off's own hold figure (+1.84 ps) is above the ECO's +1.00 ps,
 because the ECO's session keeps ``scan_en`` free and both corners loaded.
+
+Own checks
+----------
+
+``make routed-checks`` in the clone ran the scan simulations and stopped at
+the four-state run, whose script had no model for the SLVT clock gates that
+the ECO leaves (fixed at commit ea10696). The remaining own checks were then
+run from the main checkout on the clone's results, with the current scripts;
+flat timing used the constraints of commit 5fe8f3b (DR-23).
+
+============================== ========================================================== ======
+Check                          Result on round 7                                          Status
+============================== ========================================================== ======
+Scan shift, one copy           nine chains, routed netlist                                pass
+Scan shift, two copies         nine chains with either copy 30 ps late                    pass
+Four-state                     RTL and routed netlist, no unknown output                  pass
+Clock insertion and skew       core_clk 280.6 to 353.9 ps, skew 73.3 ps; ports 293.6 to   fail
+                               338.2 ps; cap 350 ps
+Utilization at the start       53.6%                                                      pass
+SLVT share                     3.2% of the cells, 5.6% of the area                        pass
+Stream latency                 3 cycles a copy, 6 across the pair                         pass
+Abutment of two copies' LEF    227 seam pairs, pin order agrees                           pass
+Liberty against the block's    the comparison's STA finds none of the 18 ``scan_in``      fail
+STA (TT)                       setup arcs that the Liberty holds; the other 1,576 arcs
+                               within 2.52 ps
+Flat timing, func              setup +9.3 ps at SS (u_east early), hold +1.6 ps at FF     pass
+Flat timing, shift             hold +11.2 ps at FF, +33.4 ps at SS                        pass
+============================== ========================================================== ======
+
+The ``scan_in`` setup paths exist: plain ``report_checks -from scan_in[6]``
+in sta on the same views, constraints and SPEF finds the path into
+``u_fft.entry_sample[165]``'s SI with 748.8 ps of slack at TT. Why the
+comparison's search leaves them out on this round, and not on round 6's, was
+not traced; SS and FF were still running when this record was written.
+
+The tree's latest flops are the accumulator control registers under the bank
+row, 3.9 ps past the cap. The flow's estimate had put the whole tree 20 to 28
+ps later than round 6's; the latches hung on leaf nets far from their pins
+are the likely cause, since a working placement with the latches on the
+ungated clock estimates 269.0 to 345.3 ps (round 6: 272.2 to 348.0 ps).
+
+With the west copy early, the worst hold of the flat pair at FF is +1.6 ps
+over all endpoints, where round 6 missed by 3.5 ps on the seam's scan path
+(DR-21).

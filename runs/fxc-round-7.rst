@@ -117,3 +117,27 @@ tree serves it from the sinks around it.
 
 The pair's sign-off on round 7's views shows a third effect of the latches,
 in func mode (DR-23, runs/clean-rebuild.rst).
+
+A working run of the fixed flow
+-------------------------------
+
+A working run (not a hand-off, and not from a clean checkout) took the flow
+with both fixes from synthesis through global route, at the round's thread
+counts. Its placement ran before the func-mode scan exceptions of DR-23
+(commit 5fe8f3b) and its tree and global route after them.
+
+================== ================= ===================================
+Stage              Round 7           Working run
+================== ================= ===================================
+Placement setup    +39.5 ps          +38.7 ps
+``scan_mode``      165 pins on port  one input buffer and a tree
+Latch clocks       last flop's leaf  ``core_clk`` and ``apb_clk`` roots
+Tree (estimate)    292.2 to 375.9 ps 269.0 to 345.3 ps, skew 76.3 ps
+After the tree     +31.0 / +9.8 ps   +30.6 / -2.8 ps (setup / hold)
+Global route       +29.5 / +10.2 ps  +27.9 / +10.5 ps, no overflow
+================== ================= ===================================
+
+With the latches on the ungated clocks the tree's estimate is back to round
+6's (272.2 to 348.0 ps). Hold repair after the tree stopped with one scan path
+(``u_fft.step[5]/SI``) at -2.8 ps, RSZ-0064, and the repair on global routes
+cleared it. Detailed routing was not run.

@@ -43,10 +43,29 @@ before the func-mode scan exceptions of DR-23:
 - ``ir`` passed only because sign-off gave each copy 0 W: its script lists
   ``u_east`` and ``u_west`` at 0.0, while the run on round 6's views gave each
   84.7 mW. The block's own run failed this time, and the copies' power
-  appears to come from that run. The 'tool:' row stays, with round 6's
-  figures.
+  may come from that run; where sign-off takes it from was not traced. The
+  'tool:' row stays, with round 6's figures.
 
 Flat timing
 -----------
 
-To be read with the own checks of runs/clean-rebuild.rst.
+``scripts/flat_timing.py`` on both routed netlists and SPEF, with either
+copy's core_clk 30 ps early and the constraints of commit 5fe8f3b:
+
+====== ====== ============ ========== =========
+Mode   Corner Copy early   Setup (ps) Hold (ps)
+====== ====== ============ ========== =========
+func   SS     ``u_west``   +31.9      +31.0
+func   SS     ``u_east``   +9.3       +31.0
+func   FF     ``u_west``   +269.5     +1.6
+func   FF     ``u_east``   +209.5     +1.6
+shift  SS     either       +1,831.4   +33.4
+shift  FF     either       +1,895.9   +11.2
+====== ====== ============ ========== =========
+
+Both modes pass. Round 6's pair missed hold by 3.5 ps at FF in func mode with
+the west copy early, on the seam's scan path (DR-21).
+
+Not run on this round: ``make pair-timing`` (the seam on the views with
+either copy late) and ``make pair-ir``, whose block drop is still round 6's
+0.44% (round 7: 0.48%).

@@ -38,6 +38,7 @@ C7    clock tree (16)    +31.0     0           +9.8   n/a        n/a   n/r      
 G5    global route (16)  +29.5     0           +10.2  0          n/a   n/r           runs/fxc-round-7.rst
 R4    detailed route     +31.7     0           -2.1   0          0     n/r           runs/fxc-round-7.rst
 E3    swap ECO (17)      +31.7     0           +1.8   0          0     10,648 (18)   runs/clean-rebuild.rst
+P5    pair to GDS (19)   -242.9    -701.3      -198.6 0          0     n/r           runs/pair-5.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -93,6 +94,10 @@ sign-off's figures. Sign-off failed on the bare ``scan_mode`` net's slew and
 one lockup latch's clock slew.
 
 \(18) Sign-off's cell area (standard cells without the SRAMs).
+
+\(19) fxc_pair on round 7's views and GDS. The setup miss is the seam's scan
+path in func mode (DR-23), which the constraints of 5fe8f3b declare false;
+the hold figure is the outer inputs' 'tool:' row.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

@@ -45,13 +45,15 @@ views, on sign-off's extraction.
 | Stream pass-through latency | 3, equal in every copy | 3; 6 across the pair | same RTL |
 | Line and branch coverage | 90% | fxc 99.9% and 98.6%; fxc_pair 99.9% and 99.3% | fxc 99.9% and 98.6% |
 | Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30, 16 of 20; fxc_pair 28 of 30, 17 of 20 (runs/mutants.rst) | fxc 29 of 30, 16 of 20 |
-| Clock insertion at SS | 350 ps at every flop, 250 to 350 ps at port registers, skew 80 ps | 258.6 to 317.1 ps, ports 258.6 to 305.1, skew 58.5 ps (`make check-clock`) | mean 311.1 ps, skew 70.5 ps in sign-off |
+| Clock insertion at SS | 350 ps at every flop, 250 to 350 ps at port registers, skew 80 ps | 258.6 to 317.1 ps, ports 258.6 to 305.1, skew 58.5 ps (`make check-clock`) | 280.6 to 353.9 ps (missed by 3.9 ps), ports 293.6 to 338.2, skew 73.3 ps |
 | Global and detailed route | no overflow, no violation | none, 57 min on twelve threads | none, 63 min on twelve threads |
 | DRC and LVS | clean | pass | pass |
 | Static IR drop | 0.8% in the block, 1.2% in the pair | 0.44%; pair 0.59% and 0.66% by the pair's drop script | 0.48% |
 | Power | recorded | 84.73 mW at TT on the bench workload | 85.10 mW |
-| Liberty views | within 10 ps of the block's STA at SS, TT and FF | 1.43 ps over 1,594 arcs (`make check-liberty`) | see runs/clean-rebuild.rst |
-| Scan across two copies, either clock 30 ps late | every chain shifts | round 6 loses a stage with the east copy late (`make scan-sim-pair`) | passes both ways on the placed netlist (runs/scan-shift.rst) |
+| Liberty views | within 10 ps of the block's STA at SS, TT and FF | 1.43 ps over 1,594 arcs (`make check-liberty`) | fails: the comparison's STA finds none of the 18 `scan_in` setup arcs that the Liberty holds; the other 1,576 arcs within 2.52 ps at TT |
+| Scan across two copies, either clock 30 ps late | every chain shifts | round 6 loses a stage with the east copy late (`make scan-sim-pair`) | passes both ways on the routed netlist |
+| Pair, flat timing with either copy 30 ps early | setup and hold at SS and FF, func and shift | hold -3.5 ps at FF on the seam's scan path (DR-21) | func: setup +9.3 ps, hold +1.6 ps; shift: hold +11.2 ps (with the constraints of DR-23) |
+| Other own checks | pass | utilization, SLVT, four-state, Liberty views, latency pass | utilization 53.6%, SLVT 3.2%, four-state, latency, abutment pass |
 
 ## What is closed and what is open
 
@@ -76,12 +78,15 @@ predates the lockup latches.
 
 Open (sign-off items also in signoff/pending):
 - Round 7, the first clean rebuild, ends SIGNOFF FAIL on `electrical` and
-  `clocks` (runs/clean-rebuild.rst): the flow's SDC held `scan_mode` at 0
+  `clocks`, and its own clock check finds the latest flops 3.9 ps past the
+  350 ps cap (runs/clean-rebuild.rst): the flow's SDC held `scan_mode` at 0
   from placement on, so its port was never buffered, and each lockup latch
   took a leaf clock net that reaches across the block. The flow now frees
   `scan_mode` until the tree is built and clocks each latch from its chain's
-  ungated clock. A new round and a clean rebuild that is not interrupted are
-  needed; the rebuild of round 7 ran its ECO stage and the steps after it at
+  ungated clock; a working run of the fixed flow reached global route with
+  +27.9 ps setup, +10.5 ps hold and no overflow, its tree back under the cap
+  in the flow's estimate (runs/fxc-round-7.rst). A new round and a clean
+  rebuild that is not interrupted are needed; the rebuild of round 7 ran its ECO stage and the steps after it at
   a later commit (b8651c7) than the flow (a91a569).
 - DR-23: the lockup latches launch `scan_out` on the falling edge, and the
   scan ports' func-mode budgets do not count that half cycle. The pair's
