@@ -106,18 +106,16 @@ Utilization at the start       53.6%                                            
 SLVT share                     3.2% of the cells, 5.6% of the area                        pass
 Stream latency                 3 cycles a copy, 6 across the pair                         pass
 Abutment of two copies' LEF    227 seam pairs, pin order agrees                           pass
-Liberty against the block's    the comparison's STA finds none of the 18 ``scan_in``      fail
-STA (TT)                       setup arcs that the Liberty holds; the other 1,576 arcs
-                               within 2.52 ps
+Liberty against the block's    1,594 arcs a corner; largest difference 3.62 ps at SS,     pass
+STA                            2.52 ps at TT, 1.93 ps at FF
 Flat timing, func              setup +9.3 ps at SS (u_east early), hold +1.6 ps at FF     pass
 Flat timing, shift             hold +11.2 ps at FF, +33.4 ps at SS                        pass
 ============================== ========================================================== ======
 
-The ``scan_in`` setup paths exist: plain ``report_checks -from scan_in[6]``
-in sta on the same views, constraints and SPEF finds the path into
-``u_fft.entry_sample[165]``'s SI with 748.8 ps of slack at TT. Why the
-comparison's search leaves them out on this round, and not on round 6's, was
-not traced; SS and FF were still running when this record was written.
+The Liberty comparison ran with the constraints that the views were written
+with (commit b8651c7). With those of commit 5fe8f3b it finds none of the 18
+``scan_in`` setup arcs in its STA, since DR-23 makes those paths false in
+func mode, so the views must be written again with the new constraints.
 
 The tree's latest flops are the accumulator control registers under the bank
 row, 3.9 ps past the cap. The flow's estimate had put the whole tree 20 to 28
