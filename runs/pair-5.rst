@@ -12,7 +12,13 @@ Sign-off
 --------
 
 ``signoff run signoff/fxc_pair.toml -j 4 --record`` ran at commit b8651c7,
-before the func-mode scan exceptions of DR-23:
+before the func-mode scan exceptions of DR-23, in 53 minutes (DRC 50 of
+them, on 180 of 900 windows). It ends SIGNOFF FAIL with 24 checks passed;
+``slack``, ``electrical`` and ``levels`` fail, and ``parasitics`` is open
+under its 'tool:' row. ``levels`` fails because the block's own run on this
+GDS failed. The run wrote its figures to the clone's runs/signoff.csv; they
+were not taken into the project's, because its power is 0.19 mW with both
+copies at 0 W, and the project's row keeps round 4's.
 
 ::
 

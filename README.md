@@ -96,11 +96,15 @@ Open (sign-off items also in signoff/pending):
   those setup paths false, hold checks kept; with them the pair's slack
   check on the same views has no setup miss across the seam. No whole run
   has them yet.
-- `fxc_pair` is not signed off. Its outer ports' budgets count from the top's
-  clock pin (sign-off's mean clock arrival leaves macros out, also with the
+- `fxc_pair` is not signed off. On round 7's views its sign-off ends SIGNOFF
+  FAIL with 24 checks passed: `slack` (the seam's scan path of DR-23, since
+  declared false in func mode), `electrical` (the copies' unbuffered
+  `scan_mode`) and `levels` (the block's own run failed) (runs/pair-5.rst).
+  Its outer ports' budgets count from the top's clock pin (sign-off's mean clock arrival leaves macros out, also with the
   copies' insertion stated on their Liberty clock pins, runs/views-insertion.rst),
   and the abutted seam nets have no wire to extract. These are 'tool:' rows;
-  flat timing stands in. The pair's drop check passed on round 7's views.
+  flat timing stands in. The pair's drop check passed on round 7's views
+  only because sign-off gave each copy 0 W there.
 - Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
   mutant 100 is unreachable logic (DR-22).
 - The design is about 22% over the planned 50,000 logic cells (doc/plan.rst,
