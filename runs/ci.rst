@@ -122,8 +122,24 @@ Commit 184a17c ends each chain on a lockup latch (DLLx1) between the last
 flop and ``scan_out``, and scripts/check_floorplan.py follows a chain only
 through ``SDF`` flops. The check read the finished placed database after
 flow_place had ended, and it passed on 15ffb1b in the scratch run, so the
-failure does not come from the lanes. It stays listed as a failure until
-the check walks through the latch.
+failure does not come from the lanes. The check now walks through the latch
+and fails on a chain without one.
+
+Later dry runs
+--------------
+
+Two more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
+every step, both with a flow run and several sign-off runs of other work on
+the machine at the same time:
+
+========= ===== ======== =========== ====================================
+Commit    Steps Result   Script time Longest lane
+========= ===== ======== =========== ====================================
+b8651c7   12    12 pass  1,373 s     flow_place 1,296 s, then fxc early
+5fe8f3b   12    12 pass  1,684 s     flow_place 1,590 s, then fxc early
+========= ===== ======== =========== ====================================
+
+The twelfth step is the planted bench error (bench_exit, 161 to 164 s).
 
 Not checked
 -----------

@@ -70,8 +70,8 @@ the pair's flow to a routed GDS, the hand-off set (`make handoff-set`) and
 the abutment check, and the integration notes. The repair margins come from
 a measured gap between global-route estimates and the routed extraction,
 which sign-off's extraction equals exactly (runs/extraction-gap.rst). CI runs
-its independent steps side by side: 23 minutes for twelve steps on a loaded
-machine at commit b8651c7 (runs/ci.rst).
+its independent steps side by side: 23 to 28 minutes for twelve steps on a
+loaded machine at commits b8651c7 and 5fe8f3b (runs/ci.rst).
 
 `fxc` was signed off on round 6 (SIGNOFF PASS, 28 checks). That hand-off
 predates the lockup latches.
@@ -104,7 +104,11 @@ Open (sign-off items also in signoff/pending):
   copies' insertion stated on their Liberty clock pins, runs/views-insertion.rst),
   and the abutted seam nets have no wire to extract. These are 'tool:' rows;
   flat timing stands in. The pair's drop check passed on round 7's views
-  only because sign-off gave each copy 0 W there.
+  only because sign-off gave each copy 0 W there. Under sign-off's load model
+  no single chip-grid change brings the drop under 1.2%; two VSS M8 straps
+  beside the copies' centre row with M8 at 2.0 um and M9 at 2.4 um would,
+  and the grid is kept, since with the load spread along the pins it reads
+  0.85% and 0.80% with the block's drop (runs/pair-drop-study.rst).
 - Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
   mutant 100 is unreachable logic (DR-22).
 - The design is about 22% over the planned 50,000 logic cells (doc/plan.rst,
