@@ -7,8 +7,8 @@ supply pins by 21 x 7 arrays of V7 cuts. Sign-off's drop check of round 4
 reads 1.55% on VDD and 2.02% on VSS against the top's 1.2%. It puts each
 copy's 84.73 mW (121 mA a rail) on one node of each of the copy's 22 M7 pins
 a rail, at the centre of the pins' outline (y = 85.32 um for both copies).
-We looked for the chip-grid change that brings that figure under 1.2% with
-the load kept as it is, and at whether the grid should take it.
+This study looks for the chip-grid change that brings that figure under 1.2%
+with the load kept as it is, and at whether the grid should take it.
 
 Method
 ------
@@ -127,7 +127,7 @@ otherwise have, and for band-bumps-21 the package's bump map.
 Recommendation
 --------------
 
-We keep the chip grid as routed. With the load spread along the pins it
+The chip grid stays as routed. With the load spread along the pins it
 reads 0.41% on VDD and 0.36% on VSS, 0.85% and 0.80% with the block's own
 drop, which leaves 0.35% of the 1.2% budget. The pair's drop script, which
 spreads the load over pieces of the pins at the bank row's density, reads

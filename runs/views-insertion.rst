@@ -106,10 +106,10 @@ Output setup, SS           -1.56 ps       -1.56 ps
 
 Nothing moves. The effective SDC of this run is that of the round 6 run,
 and neither holds a reference pin. Sign-off's mean clock arrival still leaves the copies
-out, because its helper skips every cell whose master is a block. The pair
+out, because its SDC procedure skips every cell whose master is a block. The pair
 then has no register, so the port budgets still count from the clock pin.
 Where a copy's clock pin is counted (a plain sta session with the same
-helper, which cannot see the masters), the arrival used is that of the pin
+procedure, which cannot see the masters), the arrival used is that of the pin
 itself. It never includes the clock tree groups.
 
 OpenSTA on the pair's routed netlist and SPEF with the new views shows where
