@@ -107,16 +107,19 @@ handoff:
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS, the block's views are written, and the sign-off command and the
-# own checks run on the routed results. The hand-off is built first, and the three parts then run
-# side by side. Each sign-off run writes to build/signoff/NAME.
+# own checks run on the routed results. The hand-off, the views and the pair come first, and the
+# sign-off runs, the routed checks and the hand-off set then run side by side. The block's sign-off
+# plants the own checks' faults, some of which read the views and the pair's results. Each sign-off
+# run writes to build/signoff/NAME.
 FXC_SIGNOFF_JOBS ?= 6
 PAIR_SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
 signoff: handoff
-	$(MAKE) --no-print-directory -j3 signoff-fxc signoff-pair routed-checks
+	$(MAKE) --no-print-directory views pair-flow
+	$(MAKE) --no-print-directory -j4 signoff-fxc signoff-pair routed-checks handoff-set
 
-signoff-fxc:
+signoff-fxc: views pair-flow
 	test -s $(FXC_HANDOFF)/6_final.odb
 	signoff run signoff/fxc.toml -j $(FXC_SIGNOFF_JOBS)
 

@@ -1,4 +1,4 @@
-include = "signoff/fxc.limits.toml"
+include = ["signoff/fxc.limits.toml", "signoff/fxc.faults.toml"]
 design = "designs/fxc.json"
 
 # The hand-off is the eco variant, the routed database with its cell swaps; -D variant=base judges
