@@ -22,11 +22,14 @@ pair-flow:
 pair-clean:
 	rm -rf $(PAIR_WORK)
 
-# Timing of the routed pair with each copy's clock 30 ps late in turn, one corner a session.
+# Timing of the routed pair with each copy's clock 30 ps late in turn, one corner and mode a session.
 pair-timing:
-	for corner in slow fast; do \
-		$(PAIR_FLOW) run FXC_PAIR_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/fxc_pair/clock_sign.tcl \
-			RUN_LOG_NAME_STEM=clock_sign_$$corner || exit 1; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(PAIR_FLOW) run FXC_PAIR_CORNER=$$corner FXC_PAIR_MODE=$$mode \
+				RUN_SCRIPT=$(CURDIR)/flow/fxc_pair/clock_sign.tcl \
+				RUN_LOG_NAME_STEM=clock_sign_$${mode}_$$corner || exit 1; \
+		done; \
 	done
 
 # Static drop at the bump array, with both copies at the bank row's peak density.

@@ -1,12 +1,26 @@
-# Timing of the routed pair at one corner, with either copy clocked 30 ps late.
+# Timing of the routed pair at one corner and in one mode, with either copy clocked 30 ps late.
+# FXC_PAIR_MODE is func (the flow's constraints) or shift (the sign-off's shift constraints).
 set corner $::env(FXC_PAIR_CORNER)
+set mode [expr {[info exists ::env(FXC_PAIR_MODE)] ? $::env(FXC_PAIR_MODE) : "func"}]
 read_db $::env(RESULTS_DIR)/6_final.odb
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
-source $::env(SDC_FILE)
+switch $mode {
+  func {
+    source $::env(SDC_FILE)
+  }
+  shift {
+    foreach file {fxc_pair_shift.sdc fxc_pair_clocks.sdc fxc_pair_ports.sdc} {
+      source $::env(FXC_ROOT)/constraints/$file
+    }
+  }
+  default {
+    error "FXC_PAIR_MODE is $mode, not func or shift"
+  }
+}
 set_propagated_clock [all_clocks]
 
 source $::env(FXC_ROOT)/flow/fxc_pair/clock_pins.tcl
@@ -27,7 +41,7 @@ set cases [dict create \
   east_late [list west_east [list 30 [expr {10 + $late}]] east_west [list [expr {30 + $late}] 10]] \
   west_late [list west_east [list [expr {30 + $late}] 10] east_west [list 30 [expr {10 + $late}]]]]
 
-puts "corner $corner: setup and hold slack in ps"
+puts "corner $corner, mode $mode: setup and hold slack in ps"
 dict for {name directions} $cases {
   dict for {direction margins} $directions {
     lassign [split $direction _] from to
