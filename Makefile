@@ -107,27 +107,29 @@ handoff:
 
 # SIGN-OFF
 # Both levels are rebuilt to GDS, the block's views are written, and the sign-off command and the
-# own checks run on the routed results. The hand-off, the views and the pair come first, and the
-# sign-off runs, the routed checks and the hand-off set then run side by side. The block's sign-off
-# plants the own checks' faults, some of which read the views and the pair's results. Each sign-off
-# run writes to build/signoff/NAME.
+# own checks run on the routed results. The hand-off, the views and the pair come first; then the
+# block's sign-off, the routed checks and the hand-off set run side by side, and the pair's sign-off
+# follows the block's, whose verdict its levels check reads. The block's sign-off plants the own
+# checks' faults, some of which read the views and the pair's results. The pair's figures are
+# recorded in runs/signoff.csv. Each sign-off run writes to build/signoff/NAME.
 FXC_SIGNOFF_JOBS ?= 6
 PAIR_SIGNOFF_JOBS ?= 4
+PAIR_SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
 signoff: handoff
 	$(MAKE) --no-print-directory views pair-flow
-	$(MAKE) --no-print-directory -j4 signoff-fxc signoff-pair routed-checks handoff-set
+	$(MAKE) --no-print-directory -k -j3 signoff-pair routed-checks handoff-set
 
 signoff-fxc: views pair-flow
 	test -s $(FXC_HANDOFF)/6_final.odb
 	signoff run signoff/fxc.toml -j $(FXC_SIGNOFF_JOBS)
 
-signoff-pair: views pair-flow
-	signoff run signoff/fxc_pair.toml -j $(PAIR_SIGNOFF_JOBS)
+signoff-pair: views pair-flow signoff-fxc
+	signoff run signoff/fxc_pair.toml -j $(PAIR_SIGNOFF_JOBS) $(PAIR_SIGNOFF_ARGS)
 
 routed-checks: views pair-flow
 	$(MAKE) scan-sim scan-sim-pair four-state FXC_SIM_ODB=$(FXC_HANDOFF)/6_final.odb
-	$(MAKE) check-liberty own-checks
+	$(MAKE) check-liberty own-checks pair-timing
 
 include $(wildcard mk/*.mk)
