@@ -36,4 +36,12 @@ eco-swap:
 		FXC_SWAP_HOLD_TARGET=$(FXC_SWAP_TARGET) FXC_SWAP_SETUP_MARGIN=$(FXC_SWAP_SETUP_MARGIN) \
 		FXC_SWAP_PASSES=$(FXC_SWAP_PASSES) FXC_SWAP_BRANCH_LIMIT=$(FXC_SWAP_BRANCH_LIMIT) FXC_PORT_HOLD_MARGIN=0
 	test -s $(FXC_ECO_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory eco-hold-check
 	$(MAKE) --no-print-directory eco-finish
+
+# The swapped database against the hold target with the fast corner alone, as sign-off times hold.
+.PHONY: eco-hold-check
+eco-hold-check:
+	$(FXC_ECO_FLOW) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/fxc/eco/hold_check.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_hold_check FXC_ECO_RESULT=$(abspath $(FXC_ECO_RESULTS)/6_1_fill.odb) \
+		FXC_ECO_SPEF=$(abspath $(FXC_SWAP_SPEF)) FXC_SWAP_HOLD_TARGET=$(FXC_SWAP_TARGET) FXC_PORT_HOLD_MARGIN=0
