@@ -82,10 +82,11 @@ export FXC_TREE_SDC = $(SDC_FILE)
 # Margins of the repairs after the tree and on global routes (setup and hold in ps, slew and
 # capacitance in percent of the limits). On round 6, endpoints near their limit on global routes
 # lost up to 10.3 ps of hold and 30.5 ps of setup once routed (runs/extraction-gap.rst); 55 pins
-# of round 4 passed the slew limit between the global-route repair and sign-off.
+# of round 4 passed the slew limit between the global-route repair and sign-off, and in round 8
+# 29 scan_en pins of one branch ended up to 12.5 ps over the 320 ps limit once routed.
 export FXC_HOLD_MARGIN = 11
 export FXC_SETUP_MARGIN = 31
-export FXC_SLEW_MARGIN = 20
+export FXC_SLEW_MARGIN = 35
 export FXC_CAP_MARGIN = 20
 # Ports are repaired against minimum delays this much tighter (ps), on top of the hold margin.
 # Routing took up to 17.2 ps of hold from the port paths at FF in round 6.

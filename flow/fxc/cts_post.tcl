@@ -163,6 +163,42 @@ foreach clock [all_clocks] {
 }
 puts "Delay buffers taken out: $removed_total, added at gates: $added"
 
+# REGISTERS ON TRUNK NETS
+# A register on a net that also drives clock buffers or gates sees the trunk's slew. In round 8,
+# taking out a delay buffer left u_chain.west_write on a first-level net, at 115 ps of clock slew
+# at TT against 60 ps. Each such register gets a buffer of its own beside its clock pin.
+set trunk_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set branches 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|ICG)} [$master getName]]} {
+      incr branches
+    } elseif {[$master isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$branches} continue
+  foreach iterm $registers {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] \
+      fxc_trunk_register_buffer_$trunk_registers]
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block fxc_trunk_register_net_$trunk_registers]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    puts "  [[$iterm getInst] getName] taken off [$net getName]"
+    incr trunk_registers
+  }
+}
+puts "Registers taken off trunk nets: $trunk_registers"
+
 # SRAM CLOCK PINS
 # Every SRAM input needs 50 ps of hold, so each SRAM is clocked about FXC_SRAM_CLOCK_LEAD ahead of
 # the registers around it. Its clock pin joins the ungated register tree at the net whose arrival
