@@ -6,8 +6,8 @@ fxc,bench_zoom_burst_cycles,304
 fxc,cell_area_um2,10447.5
 fxc,core_area_um2,35090
 fxc,die_area_um2,36438.3
-fxc,excepted_endpoints,3584
-fxc,exceptions,12
+fxc,excepted_endpoints,3602
+fxc,exceptions,14
 fxc,hold_slack_ns,0.000293
 fxc,max_delays_ns,11
 fxc,period_ns,1
