@@ -39,6 +39,12 @@ G5    global route (16)  +29.5     0           +10.2  0          n/a   n/r      
 R4    detailed route     +31.7     0           -2.1   0          0     n/r           runs/fxc-round-7.rst
 E3    swap ECO (17)      +31.7     0           +1.8   0          0     10,648 (18)   runs/clean-rebuild.rst
 P5    pair to GDS (19)   -242.9    -701.3      -198.6 0          0     n/r           runs/pair-5.rst
+C8    clock tree (20)    +34.5     0           +11.0  n/a        n/a   n/r           runs/round-8.rst
+G6    global route (20)  +31.1     0           +11.0  0          n/a   n/r           runs/round-8.rst
+R5    detailed route     +28.3     0           -2.2   0          0     n/r           runs/round-8.rst
+E4    swap ECO (21)      +28.3     0           +1.7   0          0     10,616 (18)   runs/round-8.rst
+C9    clock tree (22)    +31.7     0           +11.0  n/a        n/a   n/r           runs/round-8.rst
+G7    global route (22)  +33.0     0           +11.0  0          n/a   n/r           runs/round-8.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -98,6 +104,17 @@ one lockup latch's clock slew.
 \(19) fxc_pair on round 7's views and GDS. The setup miss is the seam's scan
 path in func mode (DR-23), which the constraints of 5fe8f3b declare false;
 the hold figure is the outer inputs' 'tool:' row.
+
+\(20) Built by ``make signoff`` from a clean checkout of 2be2aec: ``scan_mode``
+free until the tree, lockup latches on their chains' ungated clocks, the
+func-mode false paths of DR-23. Detailed-route figures are the ECO session's.
+
+\(21) No swap; the ECO at 0e7ec53 left the port path that it read at -2.2 ps
+to sign-off, whose figures these are. Sign-off failed on 29 ``scan_en`` pins
+over the slew limit and one register on a clock trunk net.
+
+\(22) Working run from round 8's placement with the fixes of 97bfe50 (leaf
+buffers for registers on trunk nets, 35% slew margin on global routes).
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its
