@@ -64,7 +64,7 @@ export FXC_BUMP_SIZE = 16
 # The top's drop budget, and the block's own worst drop from its latest sign-off run, which the
 # drop script at the bump array adds to the chip grid's.
 export FXC_PAIR_DROP_LIMIT = 1.2
-export FXC_BLOCK_DROP_PCT = 0.48
+export FXC_BLOCK_DROP_PCT = 0.56
 
 # PLACEMENT
 # Synthesis has put a BUFx4 on every port already, and timing-driven placement would start by
