@@ -9,11 +9,12 @@ seams. Every copy has its own APB port. A row shares one core clock feed, one
 to copy. Ports, registers and behaviour are in *Markethill-FXC interface*,
 and the sizes and budgets are derived in *Markethill-FXC plan*.
 
-Timing, clock insertion, skew and drop figures below are those of round 6,
-whose ``eco`` variant is the signed-off hand-off, unless round 7 is named.
-Round 7 adds the scan lockup latches but did not pass sign-off
-(runs/clean-rebuild.rst). Each figure names its run record, and each will
-change with the next flow round.
+Timing, clock insertion, skew and drop figures below are those of round 8
+(runs/round-8.rst) unless another round is named. Round 8 has the scan
+lockup latches, and its sign-off fails on two slew misses whose fixes are
+not yet routed. Round 6, without the latches, is the last hand-off that was
+signed off. Each figure names its run record, and each will change with the
+next flow round.
 
 Block and hand-off set
 ----------------------
@@ -28,8 +29,8 @@ Metal inside       M1 to M7, with an obstruction over the whole outline on
 Supply pins        ``VDD`` and ``VSS`` on M7
 Corners            SS (0.63 V, 100 °C), TT (0.70 V, 25 °C), FF (0.77 V, 0 °C)
 Clocks             ``core_clk`` 1.0 GHz, ``apb_clk`` 100 MHz, asynchronous
-Power              84.73 mW at TT with the bench workload
-                   (runs/fxc-signoff-2.rst)
+Power              84.76 mW at TT with the bench workload
+                   (runs/round-8.rst)
 SRAMs              six ``fakeram_256x128`` and two ``fakeregfile_64x64`` of
                    the kit
 ================== ==========================================================
@@ -46,8 +47,8 @@ File                   Contents
 ``fxc.gds``            layout of the ``eco`` variant
 ``fxc.lef``            abstract: outline, pins, M7 supply pins, obstructions
 ``fxc_ss.lib``         timing model at SS, likewise ``fxc_tt.lib``, ``fxc_ff.lib``
-``fxc.v``              netlist without fill, decap and tap cells (67,760 cells
-                       and 8 SRAMs)
+``fxc.v``              netlist without fill, decap and tap cells (69,504 cells
+                       and 8 SRAMs in round 8)
 ``fxc_physical.v``     every cell with its supply pins, fill, decap and taps
                        included, for LVS and power work at the chip
 ``fxc.spef``           routed parasitics, one extraction for all corners
@@ -66,12 +67,11 @@ The SRAM cells are empty in ``fxc.gds``, because the kit has abstracts of them
 and no layout, so the chip's GDS merge must allow them empty as the block's
 does.
 
-Note that round 6 predates the scan lockup latches (see Scan). Its database,
-views and chain record have none, and a set packed from them carries scan
-outputs without the latch. Only ``make -n handoff-set`` and ``make
-handoff-pack`` have been run on them. ``make handoff-set`` from a clean
-checkout, and a read-back of the set by any tool, have not
-(runs/handoff-set.rst).
+``make signoff`` builds the set too. Round 8's set was written by it at
+commit 0e7ec53, from the routed database of the clean rebuild. Apart from
+the views' own checks (``make check-liberty``, ``make check-abutment``) no
+tool has read the set back. Round 6's set, the signed-off one, has no
+lockup latches (see Scan).
 
 Abutment and orientation
 ------------------------
@@ -133,17 +133,16 @@ the pin belongs to the chip's feed. With a BUFx4 on the pin it adds about
 39 ps (*Markethill-FXC plan*, section Clock).
 
 ==================================== ================ =====================
-Figure at SS                         Target           Round 6
+Figure at SS                         Target           Round 8
 ==================================== ================ =====================
-Insertion at every flop              at most 350 ps   258.6 to 317.1 ps
-Insertion at port registers          250 to 350 ps    258.6 to 305.1 ps
+Insertion at every flop              at most 350 ps   254.4 to 312.9 ps
+Insertion at port registers          250 to 350 ps    270.0 to 308.1 ps
 Skew                                 at most 80 ps    58.5 ps
 ==================================== ================ =====================
 
-Round 6's figures are those of ``make check-clock`` on the routed database,
-and sign-off of the same database reads a mean latency of 289.8 ps and
-57.6 ps of skew (runs/fxc-signoff-2.rst). The swap ECO left both sign-off
-figures unchanged (runs/fxc-eco-2.rst).
+These are ``make check-clock`` on the routed database. Sign-off of the same
+database reads a mean latency of 289.7 ps at SS, with every port register
+within 21.7 ps of it (runs/round-8.rst).
 
 Clock tree groups
 ~~~~~~~~~~~~~~~~~
@@ -151,31 +150,24 @@ Clock tree groups
 Each Liberty view states the copy's tree as one ``min_clock_tree_path`` and one
 ``max_clock_tree_path`` group on ``core_clk`` and on ``apb_clk``, with scalar
 rise and fall values. They are the earliest and latest arrival, from the pin
-and without derates, over every register and SRAM clock pin (12,307 flops and
-8 SRAM clock pins on ``core_clk``, 55 flops on ``apb_clk``). ``make views`` on
-the ``eco`` variant wrote (ps, runs/views-insertion.rst):
+and without derates, over every register, lockup latch and SRAM clock pin
+(12,323 on ``core_clk``, 56 on ``apb_clk``). ``make views`` on round 8's
+``eco`` variant wrote (ps):
 
 ======== ====== ========== ========== ========== ==========
 Clock    Corner Min, rise  Min, fall  Max, rise  Max, fall
 ======== ====== ========== ========== ========== ==========
-core_clk SS     196.85     209.93     307.05     334.71
-core_clk TT     161.39     170.81     252.88     271.40
-core_clk FF     143.58     149.93     226.21     239.68
-apb_clk  SS     94.62      99.10      105.42     111.13
-apb_clk  TT     73.36      74.79      81.58      83.47
-apb_clk  FF     62.34      62.40      69.40      69.83
+core_clk SS     185.51     198.54     302.51     330.93
+core_clk TT     151.76     160.41     249.57     268.68
+core_clk FF     134.53     140.98     223.96     237.86
+apb_clk  SS     94.45      98.92      105.42     113.71
+apb_clk  TT     73.14      74.60      81.40      85.71
+apb_clk  FF     62.09      62.13      70.79      71.76
 ======== ====== ========== ========== ========== ==========
 
 The ``core_clk`` minimum is an SRAM clock pin, which leads the registers by
-design. The flops alone span 233.95 to 307.05 ps at SS, and the 552 registers
-on port paths 233.95 to 295.69 ps (runs/views-insertion.rst, from a scratch
-script). That port-register window lies lower than the 258.6 to 305.1 ps of
-``make check-clock``, and no record reconciles the two measurements.
-
-The views in the round 6 hand-off carry these values as write_timing_model
-wrote them, without ``related_pin``. ``make views`` now rewrites the groups
-with ``related_pin`` (flow/fxc/views/clock_tree.py), so the set of the next
-round carries that form.
+design. The groups carry ``related_pin`` (flow/fxc/views/clock_tree.py).
+Round 6's views state the same groups without it (runs/views-insertion.rst).
 
 Neighbour difference
 ~~~~~~~~~~~~~~~~~~~~
@@ -183,28 +175,31 @@ Neighbour difference
 Neighbouring copies may see ``core_clk`` up to 30 ps apart, either copy late.
 The pair's constraints give each copy's pin a clock of its own, with 60 ps of
 setup and 40 ps of hold uncertainty between the two (the 30 ps on top of the
-ordinary 30 ps and 10 ps). Flat timing of the pair on the hand-off, with each
-copy's clock 30 ps early in turn (runs/pair-3.rst, runs/pair-4.rst):
+ordinary 30 ps and 10 ps). Flat timing of the pair routed with round 8's
+views, both netlists and both SPEFs, with each copy's clock 30 ps early in
+turn (``make flat-timing``, runs/round-8.rst):
 
-====== ============ ========== =========
-Corner Copy early   Setup (ps) Hold (ps)
-====== ============ ========== =========
-SS     ``u_west``   +19.0      +23.3
-SS     ``u_east``   +19.0      +23.3
-FF     ``u_west``   +364.6     -3.5
-FF     ``u_east``   +364.6     +0.6
-====== ============ ========== =========
+====== ===== ============ ========== =========
+Corner Mode  Copy early   Setup (ps) Hold (ps)
+====== ===== ============ ========== =========
+SS     func  ``u_west``   +28.6      +26.0
+SS     func  ``u_east``   +16.0      +26.0
+FF     func  ``u_west``   +259.0     +5.7
+FF     func  ``u_east``   +199.1     +5.7
+SS     shift ``u_west``   +1,798.6   +34.2
+SS     shift ``u_east``   +1,798.7   +34.2
+FF     shift ``u_west``   +1,879.2   +8.3
+FF     shift ``u_east``   +1,879.2   +8.3
+====== ===== ============ ========== =========
 
-The FF miss is the scan link from the west copy's last flop into the east
-copy (DR-21 in *Markethill-FXC design review*), which the lockup latches are
-meant to close. No recorded run has them yet. No record gives the pair's
-flat timing in the shift mode either, so the shift with either copy late has
-no figure.
+On the Liberty views alone (``make pair-timing``), every path between the
+copies meets with either copy 30 ps late: the worst are +273.7 ps of setup at
+SS and +90.9 ps of hold at FF, west to east, in both modes.
 
-The pair's own tree reaches ``u_west/core_clk`` at 72.0 to 82.2 ps and
-``u_east/core_clk`` at 83.7 to 95.2 ps at SS, about 12 to 13 ps apart with
-the east copy later at all three corners, and with 55 ps of transition at
-``u_west/core_clk`` at SS (runs/views-insertion.rst). The tree groups hold
+The pair's own tree reaches ``u_west/core_clk`` at 71.6 to 81.8 ps and
+``u_east/core_clk`` at 83.2 to 94.6 ps at SS (50.2 to 56.9 ps and 61.8 to
+69.8 ps at FF), so the east copy is about 12 ps later (``make
+pair-timing``, round 8). The tree groups hold
 for the 0 ps clock transition of the views' constraints, and how far the
 feed's transition moves the copy's tree was not measured.
 
@@ -244,16 +239,17 @@ at most 36.3 um, and 32.4 um (three strap pitches) reads 0.96% by the same
 scaling (runs/pair-1.rst).
 
 The static drop budget is 2%, of which 0.8% (5.6 mV) is the block's and 1.2%
-the top's. Round 6 figures:
+the top's. Round 8 figures:
 
 =============================== ====== ==================== ======================
-Where                           Budget Round 6              Record
+Where                           Budget Round 8              Record
 =============================== ====== ==================== ======================
-Block, sign-off                 0.8%   0.44% (3.05 mV)      runs/fxc-signoff-2.rst
-Top grid, pair's drop script    1.2%   0.148% VDD,          runs/pair-3.rst
+Block, sign-off                 0.8%   0.56% VDD (3.95 mV), runs/round-8.rst
+                                       0.43% VSS
+Top grid, pair's drop script    1.2%   0.148% VDD,          ``make pair-ir``
                                        0.216% VSS
-Top grid with the block's 0.44% 1.2%   0.59% VDD, 0.66% VSS runs/pair-3.rst
-Top, sign-off                   1.2%   1.55% VDD, 2.02% VSS runs/pair-3.rst
+Top grid with the block's 0.56% 1.2%   0.71% VDD, 0.78% VSS ``make pair-ir``
+Top, sign-off (round 7's views) 1.2%   1.56% VDD, 2.02% VSS runs/round-8.rst
 =============================== ====== ==================== ======================
 
 Sign-off's top figure hangs each copy's whole power on one node of each M7
@@ -297,12 +293,13 @@ clock at the copy's own registers, half a shift cycle after the last flop.
 The next copy then takes the old bit at its rising edge with about half a
 cycle of hold margin, less the clock difference between the two copies, and
 the new bit half a cycle later. The latch came after round 6, so the round 6
-views still launch ``scan_out`` at the rising edge, and the pair's hold miss
-at FF (see Neighbour difference) stands on that hand-off.
+views still launch ``scan_out`` at the rising edge, and with them the pair
+missed hold by 3.5 ps at FF on that link (runs/pair-3.rst).
 
-Round 7 has the latches (runs/fxc-round-7.rst). Its routed netlist shifts
-all nine chains through two copies with either copy's clock 30 ps late
-(``make scan-sim-pair``, runs/scan-shift.rst). The falling-edge launch has a
+Round 8's routed netlist shifts all nine chains through two copies with
+either copy's clock 30 ps late (``make scan-sim-pair``, runs/round-8.rst),
+and flat timing of the pair meets the link's hold by 8.3 ps at FF in the
+shift mode. The falling-edge launch has a
 cost in func mode, where the block's budgets for the scan ports still assume
 a rising-edge launch: on round 7's views the pair's sign-off misses setup from
 ``u_west/scan_out[4]`` to ``u_east/scan_in[4]`` by 242.9 ps at SS, and the
@@ -451,9 +448,10 @@ Accuracy of the views
 ---------------------
 
 ``make check-liberty`` compares every arc of each Liberty view with the
-block's own STA on the same netlist and SPEF. All 1,594 arcs at each corner
-lie within 1.43 ps of it, against the 10 ps allowed (runs/fxc-eco-2.rst,
-runs/views-insertion.rst). What the views model, and what they leave out:
+block's own STA on the same netlist and SPEF. On round 8 every arc lies
+within 1.69 ps of it at SS, 1.26 ps at TT and 1.04 ps at FF, against the
+10 ps allowed (runs/round-8.rst). What the views model, and what they leave
+out:
 
 +--------------------+--------------------------------------------------------------------+
 | Item               | What the views hold                                                |
@@ -494,38 +492,36 @@ logic must fit the same budgets.
 Open sign-off rows
 ------------------
 
-The pair's sign-off on the hand-off ends SIGNOFF OPEN with 25 checks passed
-(runs/pair-4.rst). Each open check is a 'tool:' row of signoff/pending, a
-limit of the sign-off tool rather than of the design:
+The pair's sign-off on round 6's hand-off ended SIGNOFF OPEN with 25 checks
+passed (runs/pair-4.rst). Each open check is a 'tool:' row of
+signoff/pending, a limit of the sign-off tool rather than of the design, and
+each failed again with signoff 1.6d on round 7's views (runs/round-8.rst).
+The pair's sign-off has not run on round 8.
 
 +------------------------------------+--------------------------------------+------------------------------------+
-| Row                                | Why sign-off cannot judge it         | What stands in                     |
+| Row                                | Why sign-off cannot judge it         | What stands in, round 8            |
 +====================================+======================================+====================================+
-| ``fxc_pair:slack:hold/*``          | The pair has no register of its own  | ``make flat-timing``: hold +23.3   |
-|                                    | and the mean clock arrival leaves    | ps at SS and -3.5 ps at FF with    |
-|                                    | macros out, so the input budgets     | the west copy early                |
-|                                    | count from the clock pin while the   | (runs/pair-3.rst).                 |
-|                                    | copies' hold arcs hold their own     |                                    |
-|                                    | trees. Sign-off reads -186.8 ps at   |                                    |
-|                                    | SS and -140.0 ps at FF.              |                                    |
+| ``fxc_pair:slack:hold/*``          | The pair has no register of its own  | ``make flat-timing``: hold +5.7 ps |
+|                                    | and the mean clock arrival leaves    | at FF in func mode, +8.3 ps in     |
+|                                    | macros out, so the input budgets     | shift mode. ``make pair-timing``:  |
+|                                    | count from the clock pin while the   | +90.9 ps at FF on every path       |
+|                                    | copies' hold arcs hold their own     | between the copies.                |
+|                                    | trees. Sign-off read -198.6 ps at SS |                                    |
+|                                    | and -149.7 ps at FF.                 |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+
-| ``fxc_pair:slack:output_setup/*``  | The output budgets count from the    | ``make flat-timing``: setup +19.0  |
-|                                    | clock pin too, without the copy's    | ps at SS (runs/pair-3.rst).        |
+| ``fxc_pair:slack:output_setup/*``  | The output budgets count from the    | ``make flat-timing``: setup        |
+|                                    | clock pin too, without the copy's    | +16.0 ps at SS.                    |
 |                                    | own insertion of about 290 ps.       |                                    |
-|                                    | Sign-off reads -1.56 ps at SS on     |                                    |
-|                                    | ``stream_out_head[0]`` of            |                                    |
+|                                    | Sign-off read -26.0 ps at SS on      |                                    |
+|                                    | ``stream_out_head[6]`` of            |                                    |
 |                                    | ``u_east``.                          |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+
-| ``fxc_pair:parasitics``            | The 227 seam nets join abutted pins  | None is named in the row. ``make   |
-|                                    | with no wire, so the extraction      | check-abutment`` shows that all    |
-|                                    | finds none on them.                  | 227 seam pairs meet                |
-|                                    |                                      | (runs/handoff-set.rst).            |
+| ``fxc_pair:parasitics``            | The 227 seam nets join abutted pins  | ``make check-abutment``: all 227   |
+|                                    | with no wire, so the extraction      | seam pairs meet.                   |
+|                                    | finds none on them.                  |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+
-| ``fxc_pair:ir:drop/*``             | Each copy's whole power hangs on one | ``make pair-ir``: 0.59% on VDD and |
-|                                    | node of each of its M7 pins at the   | 0.66% on VSS with the block's      |
-|                                    | copy's centre, which reads 1.55% on  | 0.44% (runs/pair-3.rst).           |
+| ``fxc_pair:ir:drop/*``             | Each copy's whole power hangs on one | ``make pair-ir``: 0.71% on VDD and |
+|                                    | node of each of its M7 pins at the   | 0.78% on VSS with the block's      |
+|                                    | copy's centre, which read 1.56% on   | 0.56%.                             |
 |                                    | VDD and 2.02% on VSS.                |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+
-
-All figures in this table are round 6's. The hold row's stand-in does not
-pass as long as the scan link misses at FF.

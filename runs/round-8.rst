@@ -168,6 +168,27 @@ whose budgets count from the top's clock pin ('tool:' rows of
 signoff/pending). The pair's own sign-off did not run: ``make signoff`` runs
 it after the block's, which failed.
 
+'tool:' rows tried again
+------------------------
+
+Before round 8's views existed, the pair's 'tool:' rows were tried again with
+signoff 1.6d on round 7's views and GDS, with the current constraints
+(``--only slack,parasitics,ir,electrical``). Each still fails as its row
+says:
+
+::
+
+   fail hold/func/SS: -0.19855 ns (at least 0), scan_in[2] to u_west/scan_in[2]; 294 of 530 endpoints miss
+   fail hold/func/FF: -0.14968 ns (at least 0), scan_in[2] to u_west/scan_in[2]; 294 of 530 endpoints miss
+   fail output_setup/func/SS: -0.025993 ns (at least 0), u_east/stream_out_head[6] to stream_out_head[6]; 4 of 277 endpoints miss
+   fail SS: 227 of 1520 loaded nets have no or partial parasitics (unrouted or open?): chain_data[0], ...
+   fail drop/VDD: 1.5553 % (at most 1.2), 10.9 mV at u_east (371.576, 85.32)
+   fail drop/VSS: 2.0247 % (at most 1.2), 14.2 mV at u_west (128.576, 85.32)
+
+The worst hold endpoint is an outer input, and no setup miss is left between
+the copies. The electrical failure of that run was round 7's unbuffered
+``scan_mode``, which round 8 no longer has.
+
 Not run
 -------
 
