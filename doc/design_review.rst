@@ -176,8 +176,9 @@ Findings
        a cycle after the last flop (*Markethill-FXC interface*, Integration
        notes). Built in round 7.
      - ``make scan-sim-pair``: round 6 loses a stage with the east copy 30 ps
-       late, round 7 passes with either copy late; flat timing of round 7's
-       pair (runs/clean-rebuild.rst)
+       late, rounds 7 and 8 pass with either copy late; flat timing of round
+       8's pair meets hold with either copy early, +5.7 ps at FF in func mode
+       and +8.3 ps in shift mode (runs/round-8.rst)
    * - DR-23
      - The lockup latch launches ``scan_out`` on the falling edge, while the
        block's func-mode budgets for the scan ports assume a rising-edge
@@ -194,9 +195,11 @@ Findings
        with that reason beside them; the hold checks stay, and the shift mode
        times the ports in full.
      - the pair's sign-off (``--only slack``) on round 7's views with these
-       constraints: no setup miss in func mode; the block's early sign-off on
-       a placement of the current flow passes ``sdc``, ``exceptions`` and
-       ``constrained`` (runs/clean-rebuild.rst)
+       constraints: no setup miss in func mode (runs/clean-rebuild.rst);
+       round 8's whole run of the block passes ``slack``, ``sdc``,
+       ``exceptions`` and ``constrained``, and ``make pair-timing`` on its
+       views meets every path between the copies in both modes
+       (runs/round-8.rst)
    * - DR-22
      - The drain decodes ``final_entry`` (coarse index 22 or 23) in the zoom
        phase too, where the index is a bin from 0 to 15. The plan's drain
