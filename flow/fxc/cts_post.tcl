@@ -48,6 +48,22 @@ proc fxc_buffer_delay {name} {
   return [expr {[fxc_arrival [get_pins $name/Y]] - [fxc_arrival [get_pins $name/A]]}]
 }
 
+# A buffer beside a clock pin, between the pin and the tree net that it took before.
+proc fxc_clock_buffer {iterm tree_net buffer_name net_name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+}
+
 # Only the window script's procedures are read here. Its body runs once the SRAM pins are joined.
 set file [open $::env(FXC_ROOT)/flow/fxc/clock_window.tcl]
 set command ""
@@ -145,16 +161,8 @@ foreach clock [all_clocks] {
     if {$port} continue
 
     set clock_pin [$inst findITerm CLK]
-    set tree_net [$clock_pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] fxc_gate_delay_buffer_$added]
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block fxc_gate_delay_net_$added]
-    $net setSigType CLOCK
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $tree_net
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    fxc_clock_buffer $clock_pin [$clock_pin getNet] fxc_gate_delay_buffer_$added fxc_gate_delay_net_$added \
+      {*}[$inst getLocation]
     puts [format "  %s delayed, flops %.1f ps on average" [$inst getName] $mean]
     incr added
   }
@@ -183,16 +191,8 @@ foreach net [$block getNets] {
   }
   if {!$branches} continue
   foreach iterm $registers {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] \
-      fxc_trunk_register_buffer_$trunk_registers]
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block fxc_trunk_register_net_$trunk_registers]
-    $leaf setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    $iterm connect $leaf
+    fxc_clock_buffer $iterm $net fxc_trunk_register_buffer_$trunk_registers \
+      fxc_trunk_register_net_$trunk_registers {*}[[$iterm getInst] getLocation]
     puts "  [[$iterm getInst] getName] taken off [$net getName]"
     incr trunk_registers
   }
@@ -280,14 +280,7 @@ foreach entry $::fxc_sram_clock_pins {
   # The buffer is made in the database, since insert_buffer on a net just moved stops on the
   # estimator's state (EST-0104).
   set name [string map {\\ "" [ _ ] _ . _} $inst_name]_$pin_name
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] fxc_sram_clock_buffer_$name]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block fxc_sram_clock_net_$name]
-  $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $buffered
-  $iterm connect $buffered
+  fxc_clock_buffer $iterm $best fxc_sram_clock_buffer_$name fxc_sram_clock_net_$name $pin_x $pin_y
   puts [format "%s/%s on %s, %.1f ps, %.1f um from its driver" $inst_name $pin_name [$best getName] \
     $best_time $best_distance]
 }
