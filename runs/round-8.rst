@@ -168,6 +168,28 @@ whose budgets count from the top's clock pin ('tool:' rows of
 signoff/pending). The pair's own sign-off did not run: ``make signoff`` runs
 it after the block's, which failed.
 
+Hand-off set
+------------
+
+``make signoff`` wrote the hand-off set beside the sign-off run
+(build/handoff, from the ``eco`` variant at commit 0e7ec53). Its manifest,
+shortened:
+
+::
+
+   fxc hand-off set
+   commit    0e7ec5321a770a22932e26cc907b57d4b0f77285
+   database  build/flow/fxc/results/asap7/fxc/eco/6_final.odb
+   fxc.gds                101314108  234a6f34...  make handoff, build/flow/fxc/results/asap7/fxc/eco/6_final.gds
+   fxc.lef                    93596  3e59470b...  make views-lef, build/views/fxc/fxc.lef
+   fxc_ss.lib                446023  ad33aea6...  make views-lib, build/views/fxc/fxc_ss.lib
+   fxc.v                    9128394  cad4622e...  make views-netlist, build/views/fxc/fxc.v
+   fxc.spef               111171125  963430ef...  make views-spef, build/views/fxc/fxc.spef
+   fxc_physical.v          18163471  86825714...  make handoff-set, write_verilog -include_pwr_gnd of ...
+
+The netlist without physical-only cells holds 69,504 standard cells and the
+eight SRAMs. No tool other than the views' own checks read the set back.
+
 'tool:' rows tried again
 ------------------------
 
