@@ -249,7 +249,7 @@ Block, sign-off                 0.8%   0.56% VDD (3.95 mV), runs/round-8.rst
 Top grid, pair's drop script    1.2%   0.148% VDD,          ``make pair-ir``
                                        0.216% VSS
 Top grid with the block's 0.56% 1.2%   0.71% VDD, 0.78% VSS ``make pair-ir``
-Top, sign-off (round 7's views) 1.2%   1.56% VDD, 2.02% VSS runs/round-8.rst
+Top, sign-off                   1.2%   1.55% VDD, 2.02% VSS runs/round-8.rst
 =============================== ====== ==================== ======================
 
 Sign-off's top figure hangs each copy's whole power on one node of each M7
@@ -494,9 +494,10 @@ Open sign-off rows
 
 The pair's sign-off on round 6's hand-off ended SIGNOFF OPEN with 25 checks
 passed (runs/pair-4.rst). Each open check is a 'tool:' row of
-signoff/pending, a limit of the sign-off tool rather than of the design, and
-each failed again with signoff 1.6d on round 7's views (runs/round-8.rst).
-The pair's sign-off has not run on round 8.
+signoff/pending, a limit of the sign-off tool rather than of the design. On
+round 8's views, with signoff 1.6d, the pair's timing, electrical, corner,
+extraction and drop checks fail only under these rows (runs/round-8.rst);
+its whole run has not been made on round 8.
 
 +------------------------------------+--------------------------------------+------------------------------------+
 | Row                                | Why sign-off cannot judge it         | What stands in, round 8            |
@@ -506,13 +507,13 @@ The pair's sign-off has not run on round 8.
 |                                    | macros out, so the input budgets     | shift mode. ``make pair-timing``:  |
 |                                    | count from the clock pin while the   | +90.9 ps at FF on every path       |
 |                                    | copies' hold arcs hold their own     | between the copies.                |
-|                                    | trees. Sign-off read -198.6 ps at SS |                                    |
-|                                    | and -149.7 ps at FF.                 |                                    |
+|                                    | trees. Sign-off read -198.0 ps at SS |                                    |
+|                                    | and -146.8 ps at FF.                 |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+
 | ``fxc_pair:slack:output_setup/*``  | The output budgets count from the    | ``make flat-timing``: setup        |
 |                                    | clock pin too, without the copy's    | +16.0 ps at SS.                    |
 |                                    | own insertion of about 290 ps.       |                                    |
-|                                    | Sign-off read -26.0 ps at SS on      |                                    |
+|                                    | Sign-off read -6.4 ps at SS on       |                                    |
 |                                    | ``stream_out_head[6]`` of            |                                    |
 |                                    | ``u_east``.                          |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+
@@ -522,6 +523,6 @@ The pair's sign-off has not run on round 8.
 +------------------------------------+--------------------------------------+------------------------------------+
 | ``fxc_pair:ir:drop/*``             | Each copy's whole power hangs on one | ``make pair-ir``: 0.71% on VDD and |
 |                                    | node of each of its M7 pins at the   | 0.78% on VSS with the block's      |
-|                                    | copy's centre, which read 1.56% on   | 0.56%.                             |
+|                                    | copy's centre, which read 1.55% on   | 0.56%.                             |
 |                                    | VDD and 2.02% on VSS.                |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+

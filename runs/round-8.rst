@@ -165,8 +165,29 @@ The table gives the worst of the three cases (both copies with 60 ps of setup
 and 40 ps of hold uncertainty between them, or either copy late). Every path
 between the copies meets. The all-paths column is the pair's outer ports,
 whose budgets count from the top's clock pin ('tool:' rows of
-signoff/pending). The pair's own sign-off did not run: ``make signoff`` runs
-it after the block's, which failed.
+signoff/pending).
+
+The pair's whole sign-off did not run, because ``make signoff`` runs it after
+the block's, which failed. Its timing, electrical, corner, extraction and
+drop checks were run on their own on the same views and GDS (``signoff run
+signoff/fxc_pair.toml --only slack,parasitics,ir,electrical,corners``):
+
+::
+
+   OPEN  slack        17 of 24 items passed
+         fail output_setup/func/SS: -0.006419 ns (at least 0), u_east/stream_out_head[6] to stream_out_head[6]; 1 of 277 endpoints miss
+         fail hold/func/SS: -0.19796 ns (at least 0), scan_in[0] to u_west/scan_in[0]; 294 of 530 endpoints miss
+         fail hold/func/FF: -0.14677 ns (at least 0), scan_in[0] to u_west/scan_in[0]; 294 of 530 endpoints miss
+   OPEN  parasitics   0 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  corners      11 of 11 items passed
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 1.5491 % (at most 1.2), 10.8 mV at u_east (371.576, 85.32)
+         fail drop/VSS: 2.0167 % (at most 1.2), 14.1 mV at u_west (128.576, 85.32)
+
+Everything that failed is under a 'tool:' row; the worst hold endpoint is an
+outer input and the one output-setup miss an outer output. With the copies'
+``scan_mode`` buffered, the electrical check passes.
 
 Hand-off set
 ------------
@@ -218,4 +239,4 @@ Not run
   clone of 0e7ec53 was stopped during detailed routing once the block's
   sign-off showed the two failures, since it would have rebuilt the same
   database.
-- The pair's sign-off on round 8's views, and ``signoff run --release``.
+- The pair's whole sign-off on round 8's views, and ``signoff run --release``.

@@ -88,17 +88,18 @@ Open (sign-off items also in signoff/pending):
   no overflow; an uninterrupted clean rebuild with it has not been run. The
   record check also failed on the two exception figures that DR-23 moved,
   since renewed in runs/signoff.csv.
-- `fxc_pair` is not signed off. Its sign-off did not run on round 8, because
-  `make signoff` runs it after the block's, which failed. On round 7's views
-  it ended SIGNOFF FAIL (runs/pair-5.rst); the seam's scan path of DR-23 is
-  since declared false in func mode, and the copies' `scan_mode` is buffered
-  in round 8. Its four 'tool:' rows still fail with signoff 1.6d: the outer
-  ports' budgets count from the top's clock pin (hold -198.6 ps at SS, output
-  setup -26.0 ps on round 7's views), the abutted seam nets have no wire to
-  extract, and the drop check hangs each copy's power on one node (1.56% and
-  2.02%). Flat timing, `make pair-timing` and `make pair-ir` stand in. Under
-  sign-off's load model no single chip-grid change brings the drop under
-  1.2%; the grid is kept (runs/pair-drop-study.rst).
+- `fxc_pair` is not signed off. Its whole sign-off did not run on round 8,
+  because `make signoff` runs it after the block's, which failed. Its
+  timing, electrical, corner, extraction and drop checks, run on their own on
+  round 8's views and GDS, fail only under its four 'tool:' rows, which
+  signoff 1.6d still shows: the outer ports' budgets count from the top's
+  clock pin (hold -198.0 ps at SS on an outer input, output setup -6.4 ps on
+  an outer output), the abutted seam nets have no wire to extract, and the
+  drop check hangs each copy's power on one node (1.55% and 2.02%). Flat
+  timing, `make pair-timing`, `make check-abutment` and `make pair-ir` stand
+  in (runs/round-8.rst). Under sign-off's load model no single chip-grid
+  change brings the drop under 1.2%; the grid is kept
+  (runs/pair-drop-study.rst).
 - Release 1.0 (`signoff run --release` on a whole run that passes) is not
   made.
 - Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
