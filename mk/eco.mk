@@ -1,7 +1,7 @@
 # ECO OF THE ROUTED BLOCK
 # The repaired block is a flow variant of its own, which then takes the flow's final report and
 # GDS steps.
-FXC_ECO_SOURCE ?= build/flow/fxc/results/asap7/fxc/base
+FXC_ECO_SOURCE ?= $(FXC_WORK)/results/asap7/fxc/base
 FXC_ECO_ODB ?= $(FXC_ECO_SOURCE)/6_final.odb
 FXC_ECO_VARIANT ?= eco
 FXC_ECO_RESULTS = $(FXC_WORK)/results/asap7/fxc/$(FXC_ECO_VARIANT)
