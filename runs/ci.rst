@@ -128,15 +128,16 @@ and fails on a chain without one.
 Later dry runs
 --------------
 
-Two more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
-every step, both with a flow run and several sign-off runs of other work on
-the machine at the same time:
+Three more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
+every step, each with a flow run and sign-off runs of other work on the
+machine at the same time (at 44b802b, a detailed route on twelve threads):
 
 ========= ===== ======== =========== ====================================
 Commit    Steps Result   Script time Longest lane
 ========= ===== ======== =========== ====================================
 b8651c7   12    12 pass  1,373 s     flow_place 1,296 s, then fxc early
 5fe8f3b   12    12 pass  1,684 s     flow_place 1,590 s, then fxc early
+44b802b   12    12 pass  1,275 s     flow_place 1,198 s, then fxc early
 ========= ===== ======== =========== ====================================
 
 The twelfth step is the planted bench error (bench_exit, 161 to 164 s).

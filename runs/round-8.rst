@@ -112,11 +112,36 @@ Timed endpoints                  52,504        52,528        52,504
 
 The fixes (commit 97bfe50): the post-tree hook gives every register on a net
 that also drives clock buffers or gates a buffer of its own beside its clock
-pin, and the global-route repair keeps a 35% slew margin. A working run from
-round 8's placement took four registers off trunk nets, ``u_chain.west_write``
-among them, and its global-route repair found 82 slew violations at the new
-margin; it reached global route with +33.0 ps setup and +11.0 ps hold. Its
-routed result is recorded below if the run finished.
+pin, and the global-route repair keeps a 35% slew margin.
+
+Working run with the fixes
+--------------------------
+
+``make handoff`` ran from round 8's placement in a work folder of its own,
+at the same thread counts, with the fixes of 97bfe50. The tree step took
+four registers off trunk nets, ``u_chain.west_write`` among them, and the
+global-route repair found 82 slew violations at the new margin. Global route
+ended at +33.0 ps setup and +11.0 ps hold with no overflow, and detailed
+route with no violation after 69.8 min. The ECO made no swap (hold +4.47 ps
+in its session). Sign-off's checks on that routed database (``--only
+electrical,clocks,slack``):
+
+::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row fxc:electrical:slew/*: remove the row
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*: nothing fails under the pending row fxc:clocks:slew/*: remove the row
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/SS: -0.001288 ns (at least 0), u_fft.step[0]$_SDFFE_PP0P_/QN to u_fft.input_real[0][11]$_DFF_P_/D; 1 of 25988 endpoints miss
+
+Both slew misses are gone, so the two pending rows fail only because nothing
+fails under them. Setup now misses by 1.29 ps at SS on one FFT path, which
+lost 34 ps between global route and the routed extraction, more than the
+31 ps setup margin (round 8's worst path, the same FFT input select, had
++28.28 ps). The swap ECO repairs hold only. Hold is +4.47 ps. The first try
+of this ECO took its input from the default work folder; ``mk/eco.mk`` now
+follows ``FXC_WORK`` (commit a439315), and the run above is the second try.
 
 Own checks
 ----------
@@ -238,5 +263,7 @@ Not run
 - An uninterrupted ``make signoff`` with the fixes of 97bfe50. A second clean
   clone of 0e7ec53 was stopped during detailed routing once the block's
   sign-off showed the two failures, since it would have rebuilt the same
+  database.
+- The whole sign-off run, the own checks and the pair on the working run's
   database.
 - The pair's whole sign-off on round 8's views, and ``signoff run --release``.

@@ -45,6 +45,7 @@ R5    detailed route     +28.3     0           -2.2   0          0     n/r      
 E4    swap ECO (21)      +28.3     0           +1.7   0          0     10,616 (18)   runs/round-8.rst
 C9    clock tree (22)    +31.7     0           +11.0  n/a        n/a   n/r           runs/round-8.rst
 G7    global route (22)  +33.0     0           +11.0  0          n/a   n/r           runs/round-8.rst
+R6    routed (23)        -1.3      -1.3        +4.5   0          0     n/r           runs/round-8.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -115,6 +116,9 @@ over the slew limit and one register on a clock trunk net.
 
 \(22) Working run from round 8's placement with the fixes of 97bfe50 (leaf
 buffers for registers on trunk nets, 35% slew margin on global routes).
+
+\(23) Sign-off's slack check on the routed database of the working run: the
+slew misses of round 8 are gone, and one FFT path misses setup.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

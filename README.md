@@ -71,8 +71,8 @@ abutment check, and the integration notes. Every own check runs in the
 block's whole sign-off run with its bad input planted. On round 8 the pair
 meets setup and hold on every path between the copies, on the models and by
 flat timing, in both modes with either copy 30 ps early or late. CI runs its
-independent steps side by side: 23 to 28 minutes for twelve steps on a loaded
-machine at commits b8651c7 and 5fe8f3b (runs/ci.rst).
+independent steps side by side: 21 to 28 minutes for twelve steps on a loaded
+machine at commits b8651c7, 5fe8f3b and 44b802b (runs/ci.rst).
 
 `fxc` was signed off on round 6 (SIGNOFF PASS, 28 checks). That hand-off
 predates the lockup latches.
@@ -84,10 +84,12 @@ Open (sign-off items also in signoff/pending):
   on a first-level tree net, 115 ps of clock slew at TT). The flow now gives
   every register on a trunk net its own leaf buffer and repairs slew on global
   routes with a 35% margin (commit 97bfe50). A working run of it from round
-  8's placement reached global route with +33.0 ps setup, +11.0 ps hold and
-  no overflow; an uninterrupted clean rebuild with it has not been run. The
-  record check also failed on the two exception figures that DR-23 moved,
-  since renewed in runs/signoff.csv.
+  8's placement routed with no violation, and sign-off's checks on it find
+  both slew misses gone, but one FFT path now misses setup by 1.29 ps at SS
+  (hold +4.47 ps); the swap ECO repairs hold only. An uninterrupted clean
+  rebuild with these fixes has not been run. The record check also failed on
+  the two exception figures that DR-23 moved, since renewed in
+  runs/signoff.csv.
 - `fxc_pair` is not signed off. Its whole sign-off did not run on round 8,
   because `make signoff` runs it after the block's, which failed. Its
   timing, electrical, corner, extraction and drop checks, run on their own on
