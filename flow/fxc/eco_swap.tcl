@@ -20,8 +20,12 @@ set target $::env(FXC_SWAP_HOLD_TARGET)
 set setup_margin $::env(FXC_SWAP_SETUP_MARGIN)
 set below [fxc_swap_hold_below $target]
 puts "ECO: [dict size $below] hold endpoints under the $target ps target"
-if {![dict size $below]} {
-  fxc_eco_pass_on "no hold endpoint is under the $target ps target" $start_time
+set setup_target $::env(FXC_SWAP_SETUP_TARGET)
+set setup_below [fxc_swap_setup_below $setup_target]
+puts "ECO: [dict size $setup_below] setup endpoints under the $setup_target ps target"
+if {![dict size $below] && ![dict size $setup_below]} {
+  fxc_eco_pass_on "no hold endpoint is under the $target ps target and no setup endpoint under $setup_target ps" \
+    $start_time
 }
 
 # SWAPS
@@ -123,6 +127,46 @@ for {set pass 1} {$pass <= $::env(FXC_SWAP_PASSES)} {incr pass} {
     }
   }
   if {!$taken} break
+}
+
+# SETUP
+# Data cells of a path under the setup target take the next faster flavour of their master, from
+# the endpoint back. A swap is taken back unless the endpoint gains, no hold endpoint falls under
+# the hold target and no slew or capacitance limit is newly broken.
+dict for {pin slack} [fxc_swap_setup_below $setup_target] {
+  foreach inst [fxc_swap_setup_cells $pin] {
+    set now [get_property $pin slack_max]
+    if {$now >= $setup_target} break
+    set db_inst [sta::sta_to_db_inst $inst]
+    set new [fxc_swap_faster [[$db_inst getMaster] getName]]
+    if {$new eq ""} continue
+    set holds [fxc_swap_hold_below $target]
+    set old [fxc_swap_master $db_inst $new]
+    set gained [get_property $pin slack_max]
+    set refusal ""
+    if {$gained <= $now + 0.001} {
+      set refusal [format "the endpoint moves from %.2f to %.2f ps" $now $gained]
+    } elseif {[sta::max_slew_violation_count] > [dict get $before slew_count]
+              || [sta::max_capacitance_violation_count] > [dict get $before cap_count]} {
+      set refusal "a slew or capacitance limit is broken"
+    } else {
+      dict for {other other_slack} [fxc_swap_hold_below $target] {
+        if {![dict exists $holds $other] || $other_slack < [dict get $holds $other] - 0.001} {
+          set refusal [format "hold of %s falls to %.2f ps" [get_full_name $other] $other_slack]
+          break
+        }
+      }
+    }
+    set name [$db_inst getName]
+    if {$refusal ne ""} {
+      fxc_swap_master $db_inst $old
+      puts "ECO swap refused: $name $old -> $new, $refusal"
+      continue
+    }
+    lappend swaps [list $name $old $new]
+    puts [format "ECO swap: %s %s -> %s (setup), %s setup %.2f -> %.2f ps" \
+      $name $old $new [get_full_name $pin] $now $gained]
+  }
 }
 
 # TIMING AFTER

@@ -85,6 +85,41 @@ proc fxc_swap_pin_hold {pin} {
   return [get_property $pin slack_min]
 }
 
+# SETUP ENDPOINTS
+# {pin slack}: the timer's pin of every setup check under the target (ps), at its worst edge.
+proc fxc_swap_setup_below {target} {
+  set found [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -slack_max $target -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
+    set pin [$end pin]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+      dict set found $pin $slack
+    }
+  }
+  return $found
+}
+
+# The data cells of the worst setup path into a pin, from the endpoint back, as the timer's
+# instances. Registers and SRAMs are left out.
+proc fxc_swap_setup_cells {pin} {
+  set end [lindex [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
+                     -endpoint_path_count 1] 0]
+  if {$end eq ""} {
+    return {}
+  }
+  set cells {}
+  foreach path_pin [[$end path] pins] {
+    if {[$path_pin is_top_level_port]} continue
+    set inst [$path_pin instance]
+    if {[$inst liberty_cell] eq "NULL" || $inst in $cells} continue
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} continue
+    lappend cells $inst
+  }
+  return [lreverse $cells]
+}
+
 # THRESHOLD FLAVOURS
 # The next slower flavour of a master that the database and both corners' Liberty hold, or "".
 proc fxc_swap_slower {master_name} {
@@ -100,7 +135,8 @@ proc fxc_swap_slower {master_name} {
   return ""
 }
 
-# The next faster flavour, for a clock cell that only the capture path has.
+# The next faster flavour, for a clock cell that only the capture path has, or a data cell of a
+# setup path.
 proc fxc_swap_faster {master_name} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
     return ""
