@@ -65,12 +65,12 @@ proc fxc_eco_pass_on {reason start_time} {
   exit
 }
 
-# HOLD ENDPOINTS
-# {pin slack}: the timer's pin of every hold check under the target (ps) at either corner, at its
-# worst edge.
-proc fxc_swap_hold_below {target} {
+# ENDPOINTS UNDER A TARGET
+# {pin slack}: the timer's pin of every hold (min) or setup (max) check under the target (ps), at
+# either corner and its worst edge.
+proc fxc_swap_below {path_delay target} {
   set found [dict create]
-  foreach end [sta::find_timing_paths -path_delay min -slack_max $target -group_path_count 1000000 \
+  foreach end [sta::find_timing_paths -path_delay $path_delay -slack_max $target -group_path_count 1000000 \
                  -endpoint_path_count 1] {
     set pin [$end pin]
     set slack [sta::time_sta_ui [$end slack]]
@@ -79,25 +79,18 @@ proc fxc_swap_hold_below {target} {
     }
   }
   return $found
+}
+
+proc fxc_swap_hold_below {target} {
+  return [fxc_swap_below min $target]
+}
+
+proc fxc_swap_setup_below {target} {
+  return [fxc_swap_below max $target]
 }
 
 proc fxc_swap_pin_hold {pin} {
   return [get_property $pin slack_min]
-}
-
-# SETUP ENDPOINTS
-# {pin slack}: the timer's pin of every setup check under the target (ps), at its worst edge.
-proc fxc_swap_setup_below {target} {
-  set found [dict create]
-  foreach end [sta::find_timing_paths -path_delay max -slack_max $target -group_path_count 1000000 \
-                 -endpoint_path_count 1] {
-    set pin [$end pin]
-    set slack [sta::time_sta_ui [$end slack]]
-    if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
-      dict set found $pin $slack
-    }
-  }
-  return $found
 }
 
 # The data cells of the worst setup path into a pin, from the endpoint back, as the timer's
