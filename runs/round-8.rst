@@ -139,9 +139,39 @@ Both slew misses are gone, so the two pending rows fail only because nothing
 fails under them. Setup now misses by 1.29 ps at SS on one FFT path, which
 lost 34 ps between global route and the routed extraction, more than the
 31 ps setup margin (round 8's worst path, the same FFT input select, had
-+28.28 ps). The swap ECO repairs hold only. Hold is +4.47 ps. The first try
-of this ECO took its input from the default work folder; ``mk/eco.mk`` now
-follows ``FXC_WORK`` (commit a439315), and the run above is the second try.
++28.28 ps). Hold is +4.47 ps. The first try of this ECO took its input from
+the default work folder; ``mk/eco.mk`` now follows ``FXC_WORK`` (commit
+a439315).
+
+The swap ECO then learned to repair setup (commit 934f53a): data cells of a
+path under a 1 ps setup target take the next faster flavour, from the
+endpoint back, and a swap stays only if the endpoint gains and no hold
+endpoint, slew or capacitance limit gets worse. On this database:
+
+::
+
+   ECO: 0 hold endpoints under the 1 ps target
+   ECO: 1 setup endpoints under the 1 ps target
+   ECO swap: rebuffer8106 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL (setup), u_fft.input_real[0][11]$_DFF_P_/D setup -1.29 -> 11.50 ps
+   ECO after: hold worst slack 4.47 ps, total negative slack 0.00 ps, 0 violating endpoints
+   Hold check: no register endpoint under the 1 ps target
+
+Sign-off's checks on the swapped database (the ``eco`` variant after the
+final report):
+
+::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row fxc:electrical:slew/*: remove the row
+   PASS  slack        42 of 42 items passed
+   FAIL  clocks       16 of 17 items passed
+         fail pending/slew/*: nothing fails under the pending row fxc:clocks:slew/*: remove the row
+   figures: period_ns=1 setup_slack_ns=0.011497 hold_slack_ns=0.004467
+
+So the working run meets timing (+11.50 ps setup at SS, +4.47 ps hold at FF)
+and both slew limits. The ECO was run a second time into another variant
+after its procedures were merged (commit a76d7ef), with the same swap and
+the same slacks.
 
 Own checks
 ----------
@@ -265,5 +295,6 @@ Not run
   sign-off showed the two failures, since it would have rebuilt the same
   database.
 - The whole sign-off run, the own checks and the pair on the working run's
-  database.
+  database, and its GDS (the final report and GDS steps of the ``eco``
+  variant ran, but no DRC or LVS).
 - The pair's whole sign-off on round 8's views, and ``signoff run --release``.

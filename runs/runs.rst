@@ -46,6 +46,7 @@ E4    swap ECO (21)      +28.3     0           +1.7   0          0     10,616 (1
 C9    clock tree (22)    +31.7     0           +11.0  n/a        n/a   n/r           runs/round-8.rst
 G7    global route (22)  +33.0     0           +11.0  0          n/a   n/r           runs/round-8.rst
 R6    routed (23)        -1.3      -1.3        +4.5   0          0     n/r           runs/round-8.rst
+E5    swap ECO (24)      +11.5     0           +4.5   0          0     n/r           runs/round-8.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -119,6 +120,10 @@ buffers for registers on trunk nets, 35% slew margin on global routes).
 
 \(23) Sign-off's slack check on the routed database of the working run: the
 slew misses of round 8 are gone, and one FFT path misses setup.
+
+\(24) One data buffer made SLVT by the ECO's setup pass (commit 934f53a);
+sign-off's slack, electrical and clock checks pass apart from the two pending
+rows under which nothing fails any more.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

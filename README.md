@@ -85,9 +85,12 @@ Open (sign-off items also in signoff/pending):
   every register on a trunk net its own leaf buffer and repairs slew on global
   routes with a 35% margin (commit 97bfe50). A working run of it from round
   8's placement routed with no violation, and sign-off's checks on it find
-  both slew misses gone, but one FFT path now misses setup by 1.29 ps at SS
-  (hold +4.47 ps); the swap ECO repairs hold only. An uninterrupted clean
-  rebuild with these fixes has not been run. The record check also failed on
+  both slew misses gone and one FFT path 1.29 ps short of setup at SS. The
+  swap ECO now repairs setup too: one buffer made SLVT took that path to
+  +11.50 ps (hold +4.47 ps), and sign-off's slack, electrical and clock
+  checks then pass, apart from the two pending rows under which nothing
+  fails any more. The whole sign-off run of that database and an
+  uninterrupted clean rebuild with these fixes have not been run. The record check also failed on
   the two exception figures that DR-23 moved, since renewed in
   runs/signoff.csv.
 - `fxc_pair` is not signed off. Its whole sign-off did not run on round 8,
