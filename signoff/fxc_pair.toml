@@ -54,3 +54,12 @@ scheme = "static"
 from = ["u_west.apb_prdata[17]", "u_west.apb_prdata[18]", "u_west.apb_prdata[21]", "u_west.apb_prdata[23]", "u_west.apb_prdata[24]", "u_west.apb_prdata[27]", "u_west.apb_prdata[28]", "u_west.apb_prdata[29]", "u_west.apb_prdata[31]",
         "u_east.apb_prdata[17]", "u_east.apb_prdata[18]", "u_east.apb_prdata[21]", "u_east.apb_prdata[23]", "u_east.apb_prdata[24]", "u_east.apb_prdata[27]", "u_east.apb_prdata[28]", "u_east.apb_prdata[29]", "u_east.apb_prdata[31]"]
 reason = "these read-data bits are tied to 0 inside each copy"
+
+# The functional mode declares the scan inputs' setup false (design review, DR-23), so sign-off takes
+# them as asynchronous there.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_west.scan_in"]
+modes = ["func"]
+reason = "with scan_en held at 0 in the functional mode, every scan flop of u_west takes D and none takes scan_in; the shift mode times these inputs against their clocks, and their hold stays timed in both modes"
