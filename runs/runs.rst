@@ -47,6 +47,10 @@ C9    clock tree (22)    +31.7     0           +11.0  n/a        n/a   n/r      
 G7    global route (22)  +33.0     0           +11.0  0          n/a   n/r           runs/round-8.rst
 R6    routed (23)        -1.3      -1.3        +4.5   0          0     n/r           runs/round-8.rst
 E5    swap ECO (24)      +11.5     0           +4.5   0          0     n/r           runs/round-8.rst
+C10   clock tree (25)    +31.7     0           +11.0  n/a        n/a   19,355        runs/round-9.rst
+G8    global route (25)  +33.0     0           +11.0  0          n/a   19,672        runs/round-9.rst
+R7    routed (25)        -1.3      -1.3        +4.5   0          0     n/r           runs/round-9.rst
+E6    swap ECO (26)      +11.5     0           +4.5   0          0     10,634 (18)   runs/round-9.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -124,6 +128,13 @@ slew misses of round 8 are gone, and one FFT path misses setup.
 \(24) One data buffer made SLVT by the ECO's setup pass (commit 934f53a);
 sign-off's slack, electrical and clock checks pass apart from the two pending
 rows under which nothing fails any more.
+
+\(25) Round 9, release 1.0: built by ``make signoff`` from a clean checkout
+of 907d45b, the flow of the working run of notes 22 to 24. Placement and tree
+equal that run's byte for byte; the routed figures are the ECO session's.
+
+\(26) The same swap as note 24, on sign-off's extraction; the block's whole
+sign-off run ends SIGNOFF PASS with 30 checks passed.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its
