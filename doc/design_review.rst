@@ -176,9 +176,10 @@ Findings
        a cycle after the last flop (*Markethill-FXC interface*, Integration
        notes). Built in round 7.
      - ``make scan-sim-pair``: round 6 loses a stage with the east copy 30 ps
-       late, rounds 7 and 8 pass with either copy late; flat timing of round
-       8's pair meets hold with either copy early, +5.7 ps at FF in func mode
-       and +8.3 ps in shift mode (runs/round-8.rst)
+       late, rounds 7 to 9 pass with either copy late; flat timing of round
+       9's pair, the hand-off of release 1.0, meets hold with either copy
+       early, +4.5 ps at FF in func mode and +8.6 ps in shift mode
+       (runs/round-9.rst)
    * - DR-23
      - The lockup latch launches ``scan_out`` on the falling edge, while the
        block's func-mode budgets for the scan ports assume a rising-edge
@@ -199,7 +200,10 @@ Findings
        round 8's whole run of the block passes ``slack``, ``sdc``,
        ``exceptions`` and ``constrained``, and ``make pair-timing`` on its
        views meets every path between the copies in both modes
-       (runs/round-8.rst)
+       (runs/round-8.rst); round 9 likewise (runs/round-9.rst). The false
+       paths make the pair's scan inputs asynchronous to sign-off's
+       crossing check in func mode, so the pair's configuration lists them
+       with this reason (round 9)
    * - DR-22
      - The drain decodes ``final_entry`` (coarse index 22 or 23) in the zoom
        phase too, where the index is a bin from 0 to 15. The plan's drain

@@ -9,12 +9,11 @@ seams. Every copy has its own APB port. A row shares one core clock feed, one
 to copy. Ports, registers and behaviour are in *Markethill-FXC interface*,
 and the sizes and budgets are derived in *Markethill-FXC plan*.
 
-Timing, clock insertion, skew and drop figures below are those of round 8
-(runs/round-8.rst) unless another round is named. Round 8 has the scan
-lockup latches, and its sign-off fails on two slew misses whose fixes are
-not yet routed. Round 6, without the latches, is the last hand-off that was
-signed off. Each figure names its run record, and each will change with the
-next flow round.
+Timing, clock insertion, skew and drop figures below are those of round 9
+(runs/round-9.rst), the hand-off of release 1.0, unless another round is
+named. Round 9 was rebuilt from a clean checkout and its sign-off ends
+SIGNOFF PASS. Each figure names its run record, and each will change with
+the next flow round.
 
 Block and hand-off set
 ----------------------
@@ -29,8 +28,8 @@ Metal inside       M1 to M7, with an obstruction over the whole outline on
 Supply pins        ``VDD`` and ``VSS`` on M7
 Corners            SS (0.63 V, 100 °C), TT (0.70 V, 25 °C), FF (0.77 V, 0 °C)
 Clocks             ``core_clk`` 1.0 GHz, ``apb_clk`` 100 MHz, asynchronous
-Power              84.76 mW at TT with the bench workload
-                   (runs/round-8.rst)
+Power              84.79 mW at TT with the bench workload
+                   (runs/round-9.rst)
 SRAMs              six ``fakeram_256x128`` and two ``fakeregfile_64x64`` of
                    the kit
 ================== ==========================================================
@@ -47,8 +46,8 @@ File                   Contents
 ``fxc.gds``            layout of the ``eco`` variant
 ``fxc.lef``            abstract: outline, pins, M7 supply pins, obstructions
 ``fxc_ss.lib``         timing model at SS, likewise ``fxc_tt.lib``, ``fxc_ff.lib``
-``fxc.v``              netlist without fill, decap and tap cells (69,504 cells
-                       and 8 SRAMs in round 8)
+``fxc.v``              netlist without fill, decap and tap cells (69,569 cells
+                       and 8 SRAMs in round 9)
 ``fxc_physical.v``     every cell with its supply pins, fill, decap and taps
                        included, for LVS and power work at the chip
 ``fxc.spef``           routed parasitics, one extraction for all corners
@@ -67,11 +66,10 @@ The SRAM cells are empty in ``fxc.gds``, because the kit has abstracts of them
 and no layout, so the chip's GDS merge must allow them empty as the block's
 does.
 
-``make signoff`` builds the set too. Round 8's set was written by it at
-commit 0e7ec53, from the routed database of the clean rebuild. Apart from
+``make signoff`` builds the set too. Round 9's set was written by it at
+commit 907d45b, from the ECO'd database of the clean rebuild. Apart from
 the views' own checks (``make check-liberty``, ``make check-abutment``) no
-tool has read the set back. Round 6's set, the signed-off one, has no
-lockup latches (see Scan).
+tool has read the set back.
 
 Abutment and orientation
 ------------------------
@@ -133,16 +131,16 @@ the pin belongs to the chip's feed. With a BUFx4 on the pin it adds about
 39 ps (*Markethill-FXC plan*, section Clock).
 
 ==================================== ================ =====================
-Figure at SS                         Target           Round 8
+Figure at SS                         Target           Round 9
 ==================================== ================ =====================
-Insertion at every flop              at most 350 ps   254.4 to 312.9 ps
-Insertion at port registers          250 to 350 ps    270.0 to 308.1 ps
-Skew                                 at most 80 ps    58.5 ps
+Insertion at every flop              at most 350 ps   268.3 to 314.4 ps
+Insertion at port registers          250 to 350 ps    272.5 to 309.1 ps
+Skew                                 at most 80 ps    46.1 ps
 ==================================== ================ =====================
 
 These are ``make check-clock`` on the routed database. Sign-off of the same
-database reads a mean latency of 289.7 ps at SS, with every port register
-within 21.7 ps of it (runs/round-8.rst).
+database reads a mean latency of 290.6 ps at SS, with every port register
+within 22.4 ps of it (runs/round-9.rst).
 
 Clock tree groups
 ~~~~~~~~~~~~~~~~~
@@ -151,18 +149,18 @@ Each Liberty view states the copy's tree as one ``min_clock_tree_path`` and one
 ``max_clock_tree_path`` group on ``core_clk`` and on ``apb_clk``, with scalar
 rise and fall values. They are the earliest and latest arrival, from the pin
 and without derates, over every register, lockup latch and SRAM clock pin
-(12,323 on ``core_clk``, 56 on ``apb_clk``). ``make views`` on round 8's
+(12,323 on ``core_clk``, 56 on ``apb_clk``). ``make views`` on round 9's
 ``eco`` variant wrote (ps):
 
 ======== ====== ========== ========== ========== ==========
 Clock    Corner Min, rise  Min, fall  Max, rise  Max, fall
 ======== ====== ========== ========== ========== ==========
-core_clk SS     185.51     198.54     302.51     330.93
-core_clk TT     151.76     160.41     249.57     268.68
-core_clk FF     134.53     140.98     223.96     237.86
-apb_clk  SS     94.45      98.92      105.42     113.71
-apb_clk  TT     73.14      74.60      81.40      85.71
-apb_clk  FF     62.09      62.13      70.79      71.76
+core_clk SS     191.10     204.80     304.15     322.07
+core_clk TT     156.76     166.14     246.34     260.71
+core_clk FF     139.06     146.28     218.42     230.07
+apb_clk  SS     94.44      98.92      105.44     113.80
+apb_clk  TT     73.15      74.60      81.50      85.81
+apb_clk  FF     62.10      62.14      70.91      71.87
 ======== ====== ========== ========== ========== ==========
 
 The ``core_clk`` minimum is an SRAM clock pin, which leads the registers by
@@ -175,31 +173,31 @@ Neighbour difference
 Neighbouring copies may see ``core_clk`` up to 30 ps apart, either copy late.
 The pair's constraints give each copy's pin a clock of its own, with 60 ps of
 setup and 40 ps of hold uncertainty between the two (the 30 ps on top of the
-ordinary 30 ps and 10 ps). Flat timing of the pair routed with round 8's
+ordinary 30 ps and 10 ps). Flat timing of the pair routed with round 9's
 views, both netlists and both SPEFs, with each copy's clock 30 ps early in
-turn (``make flat-timing``, runs/round-8.rst):
+turn (``make flat-timing``, runs/round-9.rst):
 
 ====== ===== ============ ========== =========
 Corner Mode  Copy early   Setup (ps) Hold (ps)
 ====== ===== ============ ========== =========
-SS     func  ``u_west``   +28.6      +26.0
-SS     func  ``u_east``   +16.0      +26.0
-FF     func  ``u_west``   +259.0     +5.7
-FF     func  ``u_east``   +199.1     +5.7
-SS     shift ``u_west``   +1,798.6   +34.2
-SS     shift ``u_east``   +1,798.7   +34.2
-FF     shift ``u_west``   +1,879.2   +8.3
-FF     shift ``u_east``   +1,879.2   +8.3
+SS     func  ``u_west``   +11.8      +29.8
+SS     func  ``u_east``   +11.8      +29.8
+FF     func  ``u_west``   +269.0     +4.5
+FF     func  ``u_east``   +209.0     +4.5
+SS     shift ``u_west``   +1,805.8   +34.6
+SS     shift ``u_east``   +1,805.9   +34.6
+FF     shift ``u_west``   +1,887.5   +8.6
+FF     shift ``u_east``   +1,887.5   +8.6
 ====== ===== ============ ========== =========
 
 On the Liberty views alone (``make pair-timing``), every path between the
-copies meets with either copy 30 ps late: the worst are +273.7 ps of setup at
-SS and +90.9 ps of hold at FF, west to east, in both modes.
+copies meets with either copy 30 ps late: the worst are +256.7 ps of setup at
+SS, east to west, and +89.0 ps of hold at FF, west to east, in both modes.
 
-The pair's own tree reaches ``u_west/core_clk`` at 71.6 to 81.8 ps and
-``u_east/core_clk`` at 83.2 to 94.6 ps at SS (50.2 to 56.9 ps and 61.8 to
-69.8 ps at FF), so the east copy is about 12 ps later (``make
-pair-timing``, round 8). The tree groups hold
+The pair's own tree reaches ``u_west/core_clk`` at 71.5 to 81.7 ps and
+``u_east/core_clk`` at 83.1 to 94.5 ps at SS (50.1 to 56.8 ps and 61.7 to
+69.7 ps at FF), so the east copy is about 12 ps later (``make
+pair-timing``, round 9). The tree groups hold
 for the 0 ps clock transition of the views' constraints, and how far the
 feed's transition moves the copy's tree was not measured.
 
@@ -239,18 +237,22 @@ at most 36.3 um, and 32.4 um (three strap pitches) reads 0.96% by the same
 scaling (runs/pair-1.rst).
 
 The static drop budget is 2%, of which 0.8% (5.6 mV) is the block's and 1.2%
-the top's. Round 8 figures:
+the top's. Round 9 figures:
 
 =============================== ====== ==================== ======================
-Where                           Budget Round 8              Record
+Where                           Budget Round 9              Record
 =============================== ====== ==================== ======================
-Block, sign-off                 0.8%   0.56% VDD (3.95 mV), runs/round-8.rst
+Block, sign-off                 0.8%   0.55% VDD (3.87 mV), runs/round-9.rst
                                        0.43% VSS
 Top grid, pair's drop script    1.2%   0.148% VDD,          ``make pair-ir``
-                                       0.216% VSS
+                                       0.215% VSS
 Top grid with the block's 0.56% 1.2%   0.71% VDD, 0.78% VSS ``make pair-ir``
-Top, sign-off                   1.2%   1.55% VDD, 2.02% VSS runs/round-8.rst
+Top, sign-off                   1.2%   1.55% VDD, 2.02% VSS runs/round-9.rst
 =============================== ====== ==================== ======================
+
+The pair's drop script adds the block's figure as set in the pair's
+configuration (``FXC_BLOCK_DROP_PCT``, 0.56%, round 8's), which lies above
+round 9's 0.55%.
 
 Sign-off's top figure hangs each copy's whole power on one node of each M7
 pin at the copy's centre, so all of it enters on one M8 row. The pair's drop
@@ -296,9 +298,9 @@ the new bit half a cycle later. The latch came after round 6, so the round 6
 views still launch ``scan_out`` at the rising edge, and with them the pair
 missed hold by 3.5 ps at FF on that link (runs/pair-3.rst).
 
-Round 8's routed netlist shifts all nine chains through two copies with
-either copy's clock 30 ps late (``make scan-sim-pair``, runs/round-8.rst),
-and flat timing of the pair meets the link's hold by 8.3 ps at FF in the
+Round 9's routed netlist shifts all nine chains through two copies with
+either copy's clock 30 ps late (``make scan-sim-pair``, runs/round-9.rst),
+and flat timing of the pair meets the link's hold by 8.6 ps at FF in the
 shift mode. The falling-edge launch has a
 cost in func mode, where the block's budgets for the scan ports still assume
 a rising-edge launch: on round 7's views the pair's sign-off misses setup from
@@ -448,9 +450,9 @@ Accuracy of the views
 ---------------------
 
 ``make check-liberty`` compares every arc of each Liberty view with the
-block's own STA on the same netlist and SPEF. On round 8 every arc lies
-within 1.69 ps of it at SS, 1.26 ps at TT and 1.04 ps at FF, against the
-10 ps allowed (runs/round-8.rst). What the views model, and what they leave
+block's own STA on the same netlist and SPEF. On round 9 every arc lies
+within 1.73 ps of it at SS, 1.25 ps at TT and 1.00 ps at FF, against the
+10 ps allowed (runs/round-9.rst). What the views model, and what they leave
 out:
 
 +--------------------+--------------------------------------------------------------------+
@@ -492,28 +494,26 @@ logic must fit the same budgets.
 Open sign-off rows
 ------------------
 
-The pair's sign-off on round 6's hand-off ended SIGNOFF OPEN with 25 checks
-passed (runs/pair-4.rst). Each open check is a 'tool:' row of
-signoff/pending, a limit of the sign-off tool rather than of the design. On
-round 8's views, with signoff 1.6d, the pair's timing, electrical, corner,
-extraction and drop checks fail only under these rows (runs/round-8.rst);
-its whole run has not been made on round 8.
+The pair's whole sign-off on round 9's views and GDS, the hand-off of
+release 1.0, ends SIGNOFF OPEN with 25 checks passed, every failure under one of these rows (runs/round-9.rst). Each open check
+is a 'tool:' row of signoff/pending, a limit of the sign-off command rather
+than of the design, and each was tried again on round 9 with signoff 1.6d.
 
 +------------------------------------+--------------------------------------+------------------------------------+
-| Row                                | Why sign-off cannot judge it         | What stands in, round 8            |
+| Row                                | Why sign-off cannot judge it         | What stands in, round 9            |
 +====================================+======================================+====================================+
-| ``fxc_pair:slack:hold/*``          | The pair has no register of its own  | ``make flat-timing``: hold +5.7 ps |
-|                                    | and the mean clock arrival leaves    | at FF in func mode, +8.3 ps in     |
+| ``fxc_pair:slack:hold/*``          | The pair has no register of its own  | ``make flat-timing``: hold +4.5 ps |
+|                                    | and the mean clock arrival leaves    | at FF in func mode, +8.6 ps in     |
 |                                    | macros out, so the input budgets     | shift mode. ``make pair-timing``:  |
-|                                    | count from the clock pin while the   | +90.9 ps at FF on every path       |
+|                                    | count from the clock pin while the   | +89.0 ps at FF on every path       |
 |                                    | copies' hold arcs hold their own     | between the copies.                |
-|                                    | trees. Sign-off read -198.0 ps at SS |                                    |
-|                                    | and -146.8 ps at FF.                 |                                    |
+|                                    | trees. Sign-off read -170.1 ps at SS |                                    |
+|                                    | and -130.4 ps at FF.                 |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+
 | ``fxc_pair:slack:output_setup/*``  | The output budgets count from the    | ``make flat-timing``: setup        |
-|                                    | clock pin too, without the copy's    | +16.0 ps at SS.                    |
+|                                    | clock pin too, without the copy's    | +11.8 ps at SS.                    |
 |                                    | own insertion of about 290 ps.       |                                    |
-|                                    | Sign-off read -6.4 ps at SS on       |                                    |
+|                                    | Sign-off read -18.5 ps at SS on      |                                    |
 |                                    | ``stream_out_head[6]`` of            |                                    |
 |                                    | ``u_east``.                          |                                    |
 +------------------------------------+--------------------------------------+------------------------------------+

@@ -51,6 +51,7 @@ C10   clock tree (25)    +31.7     0           +11.0  n/a        n/a   19,355   
 G8    global route (25)  +33.0     0           +11.0  0          n/a   19,672        runs/round-9.rst
 R7    routed (25)        -1.3      -1.3        +4.5   0          0     n/r           runs/round-9.rst
 E6    swap ECO (26)      +11.5     0           +4.5   0          0     10,634 (18)   runs/round-9.rst
+P6    pair to GDS (27)   -18.5 (14) 0           -170.1 0          0     n/r           runs/round-9.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -135,6 +136,9 @@ equal that run's byte for byte; the routed figures are the ECO session's.
 
 \(26) The same swap as note 24, on sign-off's extraction; the block's whole
 sign-off run ends SIGNOFF PASS with 30 checks passed.
+
+\(27) fxc_pair on round 9's views and GDS; SIGNOFF OPEN with 25 checks
+passed, every failure under a 'tool:' row. Both figures are outer ports'.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

@@ -18,16 +18,16 @@ fxc,synth_cells,65653
 fxc,timed_endpoints,52504
 fxc,wire_length_um,467952
 fxc_pair,bench_stream_latency_cycles,6
-fxc_pair,cell_area_um2,67.9865
+fxc_pair,cell_area_um2,67.8262
 fxc_pair,core_area_um2,85570.1
 fxc_pair,die_area_um2,86294.9
-fxc_pair,excepted_endpoints,16
-fxc_pair,exceptions,9
-fxc_pair,hold_slack_ns,-0.186801
+fxc_pair,excepted_endpoints,43
+fxc_pair,exceptions,12
+fxc_pair,hold_slack_ns,-0.1701
 fxc_pair,max_delays_ns,11
 fxc_pair,period_ns,1
-fxc_pair,power_mw,169.638
-fxc_pair,setup_slack_ns,-0.001563
+fxc_pair,power_mw,169.761
+fxc_pair,setup_slack_ns,-0.018523
 fxc_pair,synth_cells,638
-fxc_pair,timed_endpoints,1640
-fxc_pair,wire_length_um,11174.4
+fxc_pair,timed_endpoints,1595
+fxc_pair,wire_length_um,11174.6
