@@ -189,3 +189,84 @@ shortened:
 
 The LEF has the same checksum as round 8's. The netlist without
 physical-only cells holds 69,569 standard cells and the eight SRAMs.
+
+The pair's sign-off
+-------------------
+
+``make signoff`` ran the pair's ``signoff run signoff/fxc_pair.toml -j 4
+--record`` after the block's PASS. It failed ``crossings``, which no earlier
+whole run of the pair had reached with the func-mode false paths of DR-23:
+
+::
+
+   FAIL  crossings    6 of 7 items passed, 130 s
+         fail unlisted/func: 9 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to u_west.scan_in[7] (core_clk), scan_in[8] (asynchronous) to u_west.scan_in[8] (apb_clk). Mend the design, or list them ...
+
+An input with a false path is asynchronous to that check, and the
+functional mode declares the scan inputs' setup false. Commit 1337d74 lists
+them as a crossing of scheme ``other`` in the functional mode, with the
+reason that no scan flop takes them while ``scan_en`` is 0; it changes no
+other file. That run was stopped, so ``make signoff`` ended with status 2 at
+17:53 UTC after 4 h 54 min, with everything else done. The clone was brought
+to 1337d74, ``--only crossings`` passed (8 of 8), and the pair's whole run
+was started again in it at 17:55 UTC with eight jobs,
+``signoff run signoff/fxc_pair.toml -j 8 --record``:
+
+::
+
+   OPEN  parasitics   0 of 3 items passed, 27 s
+   OPEN  slack        17 of 24 items passed, 27 s
+         fail output_setup/func/SS: -0.018523 ns (at least 0), u_east/stream_out_head[6] to stream_out_head[6]; 1 of 277 endpoints miss
+         fail hold/func/SS: -0.1701 ns (at least 0), scan_in[2] to u_west/scan_in[2]; 294 of 530 endpoints miss
+         fail hold/func/FF: -0.13043 ns (at least 0), scan_in[2] to u_west/scan_in[2]; 294 of 530 endpoints miss
+   PASS  crossings    8 of 8 items passed, 94 s
+   OPEN  ir           0 of 2 items passed, 1004 s
+         fail drop/VDD: 1.5496 % (at most 1.2), 10.8 mV at u_east (371.576, 85.32)
+         fail drop/VSS: 2.0171 % (at most 1.2), 14.1 mV at u_west (128.576, 85.32)
+   PASS  mutants      2 of 2 items passed, 1270 s
+   PASS  lvs          7 of 7 items passed, 1433 s
+   PASS  drc          3 of 3 items passed, 2916 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN fxc_pair (not signed off): 25 passed; open: ir, parasitics, slack; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+It ended at 18:44 UTC after 49 minutes. Every item that failed lies under
+one of the four 'tool:' rows of signoff/pending, each tried again here: the
+outer inputs' hold and the outer output's setup count from the top's clock
+pin, the 227 seam nets have no wire to extract, and the drop check hangs
+each copy's power on one node. The hold figure is the same in the shift
+mode and reads -141.1 ps at TT. Every path between the copies meets on the
+models (above) and by flat timing. The five surviving mutants of the pair
+are those of runs/mutants.rst (17, 20, 94, 99, 107). The record wrote the
+pair's figures into runs/signoff.csv (timed endpoints 1,595, power
+169.76 mW at TT, wire 11,175 um).
+
+``make pair-ir`` on round 9's pair (the drop script at the bump array, which
+stands in for the drop row) read 0.148% on VDD and 0.215% on VSS on the
+grid, 0.71% and 0.78% with the block's 0.56%, within the 1.2% budget.
+
+Release run
+-----------
+
+``signoff run signoff/fxc.toml --release -j 5 --out
+build/signoff/fxc-release`` ran in the same checkout at 1337d74, started at
+17:55 UTC beside the pair's run:
+
+Every check that it reached passed: 28 (lock, placement, design, size,
+structure, grid, equiv, crossings, lvs, parasitics, electrical, slack,
+corners, macros, coverage, power, bench, routing, rtl, constrained,
+exceptions, clocks, sdc, ir, gatesim, drc, mutants, goals), with frozen,
+antenna, rebuilt and levels not applicable. Its faults check was still
+planting the own checks' bad inputs, and its record check had not run, when
+the session's time for runs ran out at 18:58 UTC; the run was stopped there,
+so it has no verdict.
+
+Not run
+-------
+
+- A second uninterrupted ``make signoff``. The pair's sign-off of this one
+  was stopped and run again after the crossing entry, as above.
+- The drop at the chip's real bump array under sign-off's load model, and
+  a chip-level grid change for it (runs/pair-drop-study.rst finds none that
+  brings the figure under 1.2%).
+- Any tool reading the hand-off set back other than the views' own checks.

@@ -51,7 +51,7 @@ C10   clock tree (25)    +31.7     0           +11.0  n/a        n/a   19,355   
 G8    global route (25)  +33.0     0           +11.0  0          n/a   19,672        runs/round-9.rst
 R7    routed (25)        -1.3      -1.3        +4.5   0          0     n/r           runs/round-9.rst
 E6    swap ECO (26)      +11.5     0           +4.5   0          0     10,634 (18)   runs/round-9.rst
-P6    pair to GDS (27)   -18.5 (14) 0           -170.1 0          0     n/r           runs/round-9.rst
+P6    pair to GDS (27)   -18.5     0           -170.1 0          0     n/r           runs/round-9.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.

@@ -8,52 +8,72 @@ results a boundary onto the row's result chain. The chip arrays sixteen
 copies by abutment. The macro (`fxc`) is hardened on ASAP7 at 1.0 GHz with
 eight SRAMs; `fxc_pair` is the two-copy abutted top.
 
-![fxc round 8, detail-routed](runs/fxc-layout.png)
+![fxc round 9, release 1.0, detail-routed](runs/fxc-layout.png)
 
-The picture is round 8, the routed block of the latest clean rebuild
-(runs/round-8.rst). The specification is [doc/plan.rst](doc/plan.rst)
-with [doc/interface.rst](doc/interface.rst); the review table is
+The picture is round 9, the routed block of release 1.0 (runs/round-9.rst).
+The specification is [doc/plan.rst](doc/plan.rst) with
+[doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
 integration are [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+Release 1.0 is prepared and not yet tagged: its `signoff run --release` at
+`fxc` has no verdict yet (below). `make signoff` ran once from a clean
+checkout of commit 907d45b, with an empty build folder, an empty HOME and
+only the machine's tools on PATH, and rebuilt everything from committed
+files: the block to GDS with its swap ECO, its views, the pair's flow, the
+block's sign-off, the own checks and the hand-off set (round 9,
+runs/round-9.rst). The block's sign-off ends **SIGNOFF PASS** with 30 checks
+passed. The pair's sign-off of that run failed one check of the project's
+own configuration, an unlisted crossing of the scan inputs in the functional
+mode; commit 1337d74 lists it and changes nothing else, and the pair's
+sign-off was run again in the same checkout. That run ends SIGNOFF OPEN with
+25 checks passed, every failure under one of its four 'tool:' rows, so
+`fxc_pair` is not signed off (see below). The commits after 907d45b change
+only that entry, the records and the documents, and no file that the build
+reads; the figures here come from 907d45b's build.
+
+What chip integration receives is the hand-off set of `make handoff-set`
+(GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical-only
+cells, SPEF, SDC, pin order, the NumPy model and its vector generator, and a
+manifest naming the run and commit of each file); nothing of it is
+committed.
+
 ## Targets and results
 
-Two routed hand-offs stand. Round 6 (flow at commit 5451a99 with the swap ECO
-of runs/fxc-eco-2.rst) is the one signed off: its sign-off run 3 ends SIGNOFF
-PASS (commit fb53e70). Its scan chains have no lockup latch, so two abutted
-copies miss hold across the seam (DR-21). Round 8 has the lockup latches, the
-repair margins of runs/extraction-gap.rst and the fixes of round 7.
-`make signoff` built it from a clean checkout of commit 2be2aec up to the
-routed database; the ECO stage stopped there, was fixed, and everything after
-it ran at commit 0e7ec53 (runs/round-8.rst). Its sign-off ends SIGNOFF FAIL on
-two slew misses, whose fixes in the flow (commit 97bfe50) are not yet routed.
-Timing is at SS in the functional mode (FF for hold) with scan flops, clock
-gates, 5% OCV and 10% on the typical-only SRAM views, on sign-off's
-extraction; figures through the SRAMs are estimates.
+Every figure below is round 9's: the block's sign-off run
+(`signoff run signoff/fxc.toml` in `make signoff`, "sign-off"), the own
+checks of the same `make signoff` ("own"), or the run named. Timing is at SS
+in the functional mode (FF for hold) with scan flops, clock gates, 5% OCV
+and 10% on the typical-only SRAM views, on sign-off's extraction; figures
+through the SRAMs are estimates.
 
-| Target | Limit | Round 6 (signed off) | Round 8 (clean rebuild, whole run) |
+| Target | Limit | Round 9, release 1.0 | Run |
 |---|---|---|---|
-| core_clk setup at SS | 1.0 ns, WNS >= 0 | +18.77 ps | +28.28 ps |
-| Hold at FF | >= 0 | +0.29 ps after the swap ECO | +1.66 ps, no swap needed |
-| Slew | 320 ps data, 60 ps clock pins at TT | met; clock pins 37.1 ps | missed: 29 `scan_en` pins up to 332.5 ps at SS; `u_chain.west_write` clock pin 115.0 ps at TT |
-| Cells | about 50,000 (60,942 logic cells at LANES = 6, doc/plan.rst) | 65,653 synthesized, 61,221 logic cells | the same synthesis |
-| Outline | 237.6 x 153.36 um, at most 36,440 um2 | 36,438 um2 | 36,438 um2 (goal passes) |
-| Starting utilization | 53% | 53.6% (`make check-utilization`) | 53.6% |
-| Burst interval, 400 coarse / zoomed bursts | 96 / 304 cycles | 96 / 304 | 96 / 304 |
-| Drain of 5,760 beats | 6,000 cycles | 5,762 with one copy; a row of four 5,894, worst order 5,918, with upstream traffic 5,924 (`make row-bench`, runs/row-drain.rst) | 5,762 with one copy (same RTL) |
-| Stream pass-through latency | 3, equal in every copy | 3; 6 across the pair | 3; 6 across the pair |
-| Line and branch coverage | 90% | fxc 99.9% and 98.6%; fxc_pair 99.9% and 99.3% | fxc 99.9% and 98.6% |
-| Mutants caught | 26 of 30, 14 of 20 | fxc 29 of 30, 16 of 20; fxc_pair 28 of 30, 17 of 20 (runs/mutants.rst) | fxc 29 of 30, 16 of 20 |
-| Clock insertion at SS | 350 ps at every flop, 250 to 350 ps at port registers, skew 80 ps | 258.6 to 317.1 ps, ports 258.6 to 305.1, skew 58.5 ps (`make check-clock`) | 254.4 to 312.9 ps, ports 270.0 to 308.1, skew 58.5 ps |
-| Global and detailed route | no overflow, no violation | none, 57 min on twelve threads | none, 66.5 min on twelve threads |
-| DRC and LVS | clean | pass | pass |
-| Static IR drop | 0.8% in the block, 1.2% in the pair | 0.44%; pair 0.59% and 0.66% by the pair's drop script | 0.56% (VDD); pair 0.71% and 0.78% with it (`make pair-ir`) |
-| Power | recorded | 84.73 mW at TT on the bench workload | 84.76 mW |
-| Liberty views | within 10 ps of the block's STA at SS, TT and FF | 1.43 ps over 1,594 arcs (`make check-liberty`) | 1.69 ps at SS, 1.26 at TT, 1.04 at FF |
-| Scan across two copies, either clock 30 ps late | every chain shifts | round 6 loses a stage with the east copy late (`make scan-sim-pair`) | all nine chains pass both ways on the routed netlist |
-| Pair, flat timing with either copy 30 ps early | setup and hold at SS and FF, func and shift | hold -3.5 ps at FF on the seam's scan path (DR-21) | func: setup +16.0 ps, hold +5.7 ps; shift: setup +1,798.6 ps, hold +8.3 ps |
-| Pair on the Liberty views, either copy 30 ps late | setup and hold between the copies at SS and FF | n/r | func: setup +273.7 ps, hold +90.9 ps; shift: setup +9,273.7 ps, hold +90.9 ps (`make pair-timing`) |
-| Own checks' faults in the whole run | each own check fails on its bad input | not planted | 10 of 10 caught |
+| core_clk setup at SS | 1.0 ns, WNS >= 0 | +11.50 ps (shift mode +1,846.5 ps) | sign-off |
+| Hold at FF | >= 0 | +4.47 ps | sign-off |
+| Slew | 320 ps data, 60 ps at clock pins at TT | met; clock pins 38.6 ps | sign-off |
+| Cells | about 50,000 (60,942 logic cells at LANES = 6, doc/plan.rst) | 65,653 synthesized, 61,221 logic cells; 69,569 placed with the tree, repair and scan | sign-off |
+| Outline | 237.6 x 153.36 um, at most 36,440 um2 | 36,438 um2 (goal passes) | sign-off |
+| Starting utilization | 53% | 53.6% | own (`make check-utilization`) |
+| Burst interval, 400 coarse / zoomed bursts | 96 / 304 cycles | 96 / 304 | sign-off (bench) |
+| Drain of 5,760 beats | 6,000 cycles | 5,762 with one copy | sign-off (bench) |
+| Drain of a row of four | 6,000 cycles | 5,894, worst order 5,918, with upstream traffic 5,924 | `make row-bench` in CI (runs/row-drain.rst) |
+| Stream pass-through latency | 3, equal in every copy | 3; 6 across the pair | sign-off; own (`make check-latency`) |
+| Line and branch coverage | 90% | 99.9% and 98.6% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (runs/mutants.rst) | sign-off |
+| Clock insertion at SS | 350 ps at every flop, 250 to 350 ps at port registers, skew 80 ps | 268.3 to 314.4 ps, ports 272.5 to 309.1 ps, skew 46.1 ps; sign-off's skew 44.5 ps | own (`make check-clock`); sign-off |
+| Global and detailed route | no overflow, no violation | none; detailed route 138 min on twelve threads | flow |
+| DRC and LVS | clean | pass (the deck on 77 of 384 windows) | sign-off |
+| Static IR drop | 0.8% in the block, 1.2% in the pair | 0.55% (3.87 mV); pair 0.71% and 0.78% with the block's 0.56% | sign-off; `make pair-ir` |
+| Power | recorded | 84.79 mW at TT on the bench workload | sign-off |
+| Liberty views | within 10 ps of the block's STA at SS, TT and FF | 1.73 ps at SS, 1.25 at TT, 1.00 at FF over 1,576 arcs | own (`make check-liberty`) |
+| Scan across two copies, either clock 30 ps late | every chain shifts | all nine chains, both ways | own (`make scan-sim-pair`) |
+| Pair, flat timing with either copy 30 ps early | setup and hold at SS and FF, func and shift | func: setup +11.8 ps, hold +4.5 ps; shift: setup +1,805.8 ps, hold +8.6 ps | own (`make flat-timing`) |
+| Pair on the Liberty views, either copy 30 ps late | setup and hold between the copies at SS and FF | func: setup +256.7 ps, hold +89.0 ps; shift: setup +9,256.7 ps, hold +89.0 ps | own (`make pair-timing`) |
+| Own checks' faults in the whole run | each own check fails on its bad input | 10 of 10 caught | sign-off (faults) |
+| Pair's sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open only under its four 'tool:' rows (ir, parasitics, slack) | `signoff run signoff/fxc_pair.toml --record` at 1337d74 (runs/round-9.rst) |
 
 ## What is closed and what is open
 
@@ -64,53 +84,36 @@ four-copy row bench with upstream traffic, backpressure and two seeds), every
 failing bench run ending with a non-zero status, coverage and mutants in CI,
 the constraints of both modes, the flow of `fxc` from synthesis to a routed
 GDS with lockup latches at the chain ends, a swap ECO that finds its cells
-through the timer and a hold check of its result at the fast corner, the
-hand-off views with the block's clock insertion on their clock pins, the
-pair's flow to a routed GDS, the hand-off set (`make handoff-set`), the
-abutment check, and the integration notes. Every own check runs in the
-block's whole sign-off run with its bad input planted. On round 8 the pair
-meets setup and hold on every path between the copies, on the models and by
-flat timing, in both modes with either copy 30 ps early or late. CI runs its
-independent steps side by side: 21 to 28 minutes for twelve steps on a loaded
-machine at commits b8651c7, 5fe8f3b and 44b802b (runs/ci.rst).
-
-`fxc` was signed off on round 6 (SIGNOFF PASS, 28 checks). That hand-off
-predates the lockup latches.
+through the timer and repairs setup and hold, the hand-off views with the
+block's clock insertion on their clock pins, the pair's flow to a routed
+GDS, the hand-off set, the abutment check, and the integration notes. `fxc`
+is signed off: round 9, rebuilt from a clean checkout, ends SIGNOFF PASS
+with every own check passing and its faults caught. The pair meets setup and
+hold on every path between the copies, on the models and by flat timing, in
+both modes with either copy 30 ps early or late. CI runs its independent
+steps side by side: 21 to 28 minutes for twelve steps on a loaded machine
+at commits b8651c7, 5fe8f3b and 44b802b (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
-- Round 8 ends SIGNOFF FAIL with 27 checks passed (runs/round-8.rst):
-  `electrical` (29 `scan_en` pins of one branch up to 12.5 ps over 320 ps at
-  SS once routed) and `clocks` (the branch balance left `u_chain.west_write`
-  on a first-level tree net, 115 ps of clock slew at TT). The flow now gives
-  every register on a trunk net its own leaf buffer and repairs slew on global
-  routes with a 35% margin (commit 97bfe50). A working run of it from round
-  8's placement routed with no violation, and sign-off's checks on it find
-  both slew misses gone and one FFT path 1.29 ps short of setup at SS. The
-  swap ECO now repairs setup too: one buffer made SLVT took that path to
-  +11.50 ps (hold +4.47 ps), and sign-off's slack, electrical and clock
-  checks then pass, apart from the two pending rows under which nothing
-  fails any more. The whole sign-off run of that database and an
-  uninterrupted clean rebuild with these fixes have not been run. The record check also failed on
-  the two exception figures that DR-23 moved, since renewed in
-  runs/signoff.csv.
-- `fxc_pair` is not signed off. Its whole sign-off did not run on round 8,
-  because `make signoff` runs it after the block's, which failed. Its
-  timing, electrical, corner, extraction and drop checks, run on their own on
-  round 8's views and GDS, fail only under its four 'tool:' rows, which
-  signoff 1.6d still shows: the outer ports' budgets count from the top's
-  clock pin (hold -198.0 ps at SS on an outer input, output setup -6.4 ps on
-  an outer output), the abutted seam nets have no wire to extract, and the
-  drop check hangs each copy's power on one node (1.55% and 2.02%). Flat
-  timing, `make pair-timing`, `make check-abutment` and `make pair-ir` stand
-  in (runs/round-8.rst). Under sign-off's load model no single chip-grid
-  change brings the drop under 1.2%; the grid is kept
-  (runs/pair-drop-study.rst).
-- Release 1.0 (`signoff run --release` on a whole run that passes) is not
-  made.
+- `fxc_pair` is not signed off. Its whole sign-off on round 9 ends SIGNOFF OPEN with 25 checks passed, every failure under one of its four 'tool:' rows (runs/round-9.rst). Its four 'tool:' rows
+  are limits of the sign-off command, not of the design: the outer ports'
+  budgets count from the top's clock pin (hold -170.1 ps at SS on an outer
+  input, output setup -18.5 ps on an outer output), the abutted seam nets
+  have no wire to extract, and the drop check hangs each copy's power on one
+  node (1.55% and 2.02%). Flat timing, `make pair-timing`, `make check-abutment`
+  and `make pair-ir` stand in for them (doc/integration.rst, section Open
+  sign-off rows). Under sign-off's load model no single chip-grid change
+  brings the drop under 1.2%; the grid is kept (runs/pair-drop-study.rst).
+- Release 1.0 has no `signoff run --release` verdict. The release run was
+  started in the same checkout beside the pair's run, and all 28 checks that
+  it reached passed; it was stopped while its faults check ran, before its
+  record check (runs/round-9.rst).
 - Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
   mutant 100 is unreachable logic (DR-22).
 - The design is about 22% over the planned 50,000 logic cells (doc/plan.rst,
   section Sizes).
+- The machine of round 9 took 138 minutes for detailed routing (round 8: 66.5
+  on another machine); a whole `make signoff` took about five hours there.
 
 ## Running it
 
