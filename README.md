@@ -106,7 +106,7 @@ Open (sign-off items also in signoff/pending):
   brings the drop under 1.2%; the grid is kept (runs/pair-drop-study.rst).
 - Release 1.0 has no `signoff run --release` verdict. The release run was
   started in the same checkout beside the pair's run, and all 28 checks that
-  it reached passed; it was stopped while its faults check ran, before its
+  it reached passed; it was stopped for lack of time while its faults check ran, before its
   record check (runs/round-9.rst).
 - Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
   mutant 100 is unreachable logic (DR-22).
