@@ -258,7 +258,7 @@ corners, macros, coverage, power, bench, routing, rtl, constrained,
 exceptions, clocks, sdc, ir, gatesim, drc, mutants, goals), with frozen,
 antenna, rebuilt and levels not applicable. Its faults check was still
 planting the own checks' bad inputs, and its record check had not run, when
-the session's time for runs ran out at 18:58 UTC; the run was stopped there,
+the time set aside for runs ran out at 18:58 UTC; the run was stopped there,
 so it has no verdict.
 
 Not run
