@@ -461,6 +461,14 @@ out:
 | Extraction         | The kit ships one OpenRCX rule set, so one ``fxc.spef`` serves SS, |
 |                    | TT and FF, and all three views were written from it.               |
 +--------------------+--------------------------------------------------------------------+
+| Corners            | Each view is written in an OpenROAD session that loads only its    |
+|                    | own corner's libraries (``mk/views.mk``), since with several       |
+|                    | corners loaded every view takes the slow corner's clock-to-output, |
+|                    | which would hide hold misses at the top. On round 9 the first      |
+|                    | clock-to-output arc of the views starts at 241.3, 177.2 and        |
+|                    | 141.2 ps at SS, TT and FF, and ``make check-liberty`` compares     |
+|                    | each view with a session of its own corner.                        |
++--------------------+--------------------------------------------------------------------+
 | SRAMs              | The SRAM models exist at the typical corner only. The block's      |
 |                    | timing derates them by 10% at every corner, so every block figure  |
 |                    | through them is an estimate. The SRAM clock pins set the           |
