@@ -241,6 +241,15 @@ are those of runs/mutants.rst (17, 20, 94, 99, 107). The record wrote the
 pair's figures into runs/signoff.csv (timed endpoints 1,595, power
 169.76 mW at TT, wire 11,175 um).
 
+The three checks under those rows were run once more, one at a time with
+``--only slack``, ``--only parasitics`` and ``--only ir`` and their own
+``--out``, on the same views with the same signoff 1.6d, beside the release
+run below. Each gave the same figures: hold -170.1 ps at SS, -141.1 ps at TT
+and -130.4 ps at FF on ``scan_in[2]`` to ``u_west/scan_in[2]`` (294 of 530
+endpoints), output setup -18.5 ps on ``u_east/stream_out_head[6]``, 227 of
+1,520 loaded nets without parasitics, and drop 1.55% on VDD and 2.02% on VSS; each ended
+SIGNOFF PARTIAL with its check open under its row.
+
 ``make pair-ir`` on round 9's pair (the drop script at the bump array, which
 stands in for the drop row) read 0.148% on VDD and 0.215% on VSS on the
 grid, 0.71% and 0.78% with the block's 0.56%, within the 1.2% budget.
@@ -248,18 +257,41 @@ grid, 0.71% and 0.78% with the block's 0.56%, within the 1.2% budget.
 Release run
 -----------
 
-``signoff run signoff/fxc.toml --release -j 5 --out
-build/signoff/fxc-release`` ran in the same checkout at 1337d74, started at
-17:55 UTC beside the pair's run:
+A first ``signoff run signoff/fxc.toml --release -j 5`` ran in the same
+checkout at 1337d74, beside the pair's run, from 17:55 UTC. Every check that
+it reached passed (28), and it was stopped at 18:58 UTC while its faults
+check was planting the own checks' bad inputs, before its record check, so it
+gave no verdict.
 
-Every check that it reached passed: 28 (lock, placement, design, size,
-structure, grid, equiv, crossings, lvs, parasitics, electrical, slack,
-corners, macros, coverage, power, bench, routing, rtl, constrained,
-exceptions, clocks, sdc, ir, gatesim, drc, mutants, goals), with frozen,
-antenna, rebuilt and levels not applicable. Its faults check was still
-planting the own checks' bad inputs, and its record check had not run, when
-the time set aside for runs ran out at 18:58 UTC; the run was stopped there,
-so it has no verdict.
+The release run was then run again from the same build folder, in the same
+checkout brought to d5ea7f6 (the commits after 1337d74 change records,
+documents, signoff/pending's reasons for the pair and runs/signoff.csv's pair
+rows, and no input of the block's checks)::
+
+   env -i HOME=<empty folder> PATH=/usr/local/bin:/usr/bin:/bin LANG=C.UTF-8 \
+     signoff run signoff/fxc.toml --release -j 8 --out build/signoff/fxc-release
+
+It ran from 19:35 to 20:23 UTC (47.5 minutes) with nothing else beside it but
+three short checks of the pair, and ended::
+
+   PASS  slack        42 of 42 items passed, 350 s
+   PASS  lvs          7 of 7 items passed, 548 s
+   PASS  power        4 of 4 items passed, 1563 s
+   PASS  ir           2 of 2 items passed, 1778 s
+   PASS  drc          3 of 3 items passed, 2028 s
+   PASS  mutants      2 of 2 items passed, 2069 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 767 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fxc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+(excerpt; the other 20 checks passed too). Its report states ``release:
+true`` and nothing left out, and its figures are those of the whole run
+above: setup +11.497 ps at SS, hold +4.467 ps at FF, cell area 10,633.8 um2,
+wire 470,968 um, 84.79 mW, drop 0.553%, mutants 29 of 30 and 16 of 20 with
+survivors 8, 90, 95, 100 and 102 (runs/mutants.rst). The drc check ran the
+deck on 77 of the die's 384 windows, the tool's own draw at its default seed.
 
 Not run
 -------

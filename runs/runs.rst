@@ -135,7 +135,8 @@ of 907d45b, the flow of the working run of notes 22 to 24. Placement and tree
 equal that run's byte for byte; the routed figures are the ECO session's.
 
 \(26) The same swap as note 24, on sign-off's extraction; the block's whole
-sign-off run ends SIGNOFF PASS with 30 checks passed.
+sign-off run ends SIGNOFF PASS with 30 checks passed, and so does its
+``signoff run --release`` (runs/round-9.rst, section Release run).
 
 \(27) fxc_pair on round 9's views and GDS; SIGNOFF OPEN with 25 checks
 passed, every failure under a 'tool:' row. Both figures are outer ports'.

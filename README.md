@@ -18,21 +18,31 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Release 1.0
 
-Release 1.0 is prepared and not yet tagged: its `signoff run --release` at
-`fxc` has no verdict yet (below). `make signoff` ran once from a clean
-checkout of commit 907d45b, with an empty build folder, an empty HOME and
-only the machine's tools on PATH, and rebuilt everything from committed
-files: the block to GDS with its swap ECO, its views, the pair's flow, the
-block's sign-off, the own checks and the hand-off set (round 9,
-runs/round-9.rst). The block's sign-off ends **SIGNOFF PASS** with 30 checks
-passed. The pair's sign-off of that run failed one check of the project's
-own configuration, an unlisted crossing of the scan inputs in the functional
-mode; commit 1337d74 lists it and changes nothing else, and the pair's
-sign-off was run again in the same checkout. That run ends SIGNOFF OPEN with
-25 checks passed, every failure under one of its four 'tool:' rows, so
-`fxc_pair` is not signed off (see below). The commits after 907d45b change
-only that entry, the records and the documents, and no file that the build
-reads; the figures here come from 907d45b's build.
+Release 1.0 is tagged `v1.0`, on the commit that adds this release note. Its
+design and flow are those of commit 907d45b; the commits after it change the
+pair's crossing entry (1337d74), records, documents and the pair's pending
+reasons, and no file that the block's build reads.
+
+- `make signoff` ran once from a clean checkout of 907d45b, with an empty
+  build folder, an empty HOME and only the machine's tools on PATH, and
+  rebuilt everything from committed files: the block to GDS with its swap
+  ECO, its views, the pair's flow, the block's sign-off, the own checks and
+  the hand-off set (round 9, runs/round-9.rst). The block's sign-off ends
+  **SIGNOFF PASS** with 30 checks passed.
+- `signoff run signoff/fxc.toml --release` ran on that build in a checkout
+  of d5ea7f6 and ends **SIGNOFF PASS** with 30 checks passed, nothing left
+  out (runs/round-9.rst, section Release run). `fxc` is signed off for
+  release 1.0.
+- `fxc_pair` is not signed off. The pair's sign-off of that run failed one
+  check of the project's own configuration, an unlisted crossing of the scan
+  inputs in the functional mode; commit 1337d74 lists it and changes nothing
+  else, and the pair's sign-off with `--record` was run again in the same
+  checkout. It ends SIGNOFF OPEN with 25 checks passed, every failure under
+  one of its four 'tool:' rows, limits of the sign-off command for which the
+  project's own checks stand in (below, and doc/integration.rst, section
+  Open sign-off rows).
+
+The figures here come from 907d45b's build.
 
 What chip integration receives is the hand-off set of `make handoff-set`
 (GDS, LEF, Liberty at SS, TT and FF, netlists with and without physical-only
@@ -88,7 +98,8 @@ through the timer and repairs setup and hold, the hand-off views with the
 block's clock insertion on their clock pins, the pair's flow to a routed
 GDS, the hand-off set, the abutment check, and the integration notes. `fxc`
 is signed off: round 9, rebuilt from a clean checkout, ends SIGNOFF PASS
-with every own check passing and its faults caught. The pair meets setup and
+with every own check passing and its faults caught, and its release run
+(`signoff run --release`) ends SIGNOFF PASS. The pair meets setup and
 hold on every path between the copies, on the models and by flat timing, in
 both modes with either copy 30 ps early or late. CI runs its independent
 steps side by side: 21 to 28 minutes for twelve steps on a loaded machine
@@ -104,10 +115,6 @@ Open (sign-off items also in signoff/pending):
   and `make pair-ir` stand in for them (doc/integration.rst, section Open
   sign-off rows). Under sign-off's load model no single chip-grid change
   brings the drop under 1.2%; the grid is kept (runs/pair-drop-study.rst).
-- Release 1.0 has no `signoff run --release` verdict. The release run was
-  started in the same checkout beside the pair's run, and all 28 checks that
-  it reached passed; it was stopped for lack of time while its faults check ran, before its
-  record check (runs/round-9.rst).
 - Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
   mutant 100 is unreachable logic (DR-22).
 - The design is about 22% over the planned 50,000 logic cells (doc/plan.rst,
