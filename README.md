@@ -103,7 +103,8 @@ with every own check passing and its faults caught, and its release run
 hold on every path between the copies, on the models and by flat timing, in
 both modes with either copy 30 ps early or late. CI runs its independent
 steps side by side: 21 to 28 minutes for twelve steps on a loaded machine
-at commits b8651c7, 5fe8f3b and 44b802b (runs/ci.rst).
+at commits b8651c7, 5fe8f3b and 44b802b, and 34 minutes on the slower
+machine of round 9 at 6b84b9f, the commit of release 1.0 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
 - `fxc_pair` is not signed off. Its whole sign-off on round 9 ends SIGNOFF OPEN with 25 checks passed, every failure under one of its four 'tool:' rows (runs/round-9.rst). Its four 'tool:' rows
