@@ -1,0 +1,155 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FXC_ROOT)/flow/fxc/eco/procs.tcl
+source $::env(FXC_ROOT)/flow/fxc/saturation/procs.tcl
+set start_time [clock seconds]
+
+# ROUTED DATABASE
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(FXC_SAT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+if {![design_is_routed]} {
+  error "$::env(FXC_SAT_ODB) is not routed"
+}
+set ::clock_tree_built 1
+source $::env(FXC_TREE_SDC)
+set_propagated_clock [all_clocks]
+set start_cells [sat_cell_count]
+
+# The global router tracks every net that the edits below touch.
+global_route -start_incremental
+
+# NEW CELLS AND NETS
+# The plan lists the patched netlist's cells that the database lacks, with the source of each
+# input: a new net, the output of a cell already in the database, a port or a constant.
+source $::env(FXC_SAT_PLAN)
+set new_insts {}
+set new_registers {}
+foreach item $sat_cells {
+  lassign $item name master_name register
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} { error "ECO: no master $master_name" }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} { error "ECO: $name exists already" }
+  lappend new_insts $inst
+  if {$register} { lappend new_registers $inst }
+}
+puts "ECO: [llength $new_insts] cells created, [llength $new_registers] of them registers"
+
+set clock_sources [dict create]
+set ties 0
+foreach item $sat_pins {
+  lassign $item name pin kind value
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {$iterm eq "NULL"} { error "ECO: no pin $name/$pin" }
+  switch $kind {
+    new {
+      set net [$block findNet $value]
+      if {$net eq "NULL"} { set net [odb::dbNet_create $block $value] }
+    }
+    driver {
+      lassign $value driver_name driver_pin
+      set driver [$block findInst $driver_name]
+      if {$driver eq "NULL"} { error "ECO: no cell $driver_name for $name/$pin" }
+      set net [[$driver findITerm $driver_pin] getNet]
+      if {$net eq "NULL"} { error "ECO: $driver_name/$driver_pin drives no net" }
+    }
+    port {
+      set net [[$block findBTerm $value] getNet]
+    }
+    const {
+      set tie_master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+      set tie [odb::dbInst_create $block $tie_master "sat_tie_[incr ties]"]
+      lappend new_insts $tie
+      set net [odb::dbNet_create $block "sat_tie_net_$ties"]
+      [$tie findITerm [expr {$value ? "H" : "L"}]] connect $net
+    }
+  }
+  # Clock pins are joined to the tree once the register is placed.
+  if {[sat_is_clock_pin $iterm]} {
+    dict set clock_sources $name $net
+    continue
+  }
+  sat_touch $net
+  $iterm connect $net
+}
+
+# CHANGED REGISTERS
+# Each takes its new next state; the cone that fed it before is swept once it drives nothing.
+set swept 0
+foreach item $sat_changed {
+  lassign $item name pin value
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  sat_touch $old
+  $iterm disconnect
+  $iterm connect [$block findNet $value]
+  incr swept [sat_sweep $old]
+}
+puts "ECO: [llength $sat_changed] registers take a new next state, $swept cells of their old cones swept"
+
+# PLACEMENT
+# Each new cell goes into filler next to what it connects to; filler is removed only under it.
+sat_place $new_insts $::env(OBJECTS_DIR)/sat_layout_1.json $::env(OBJECTS_DIR)/sat_place_1.tcl
+
+# CLOCKS
+# A new register joins the leaf net of the nearest register on the same clock or clock gate.
+foreach inst $new_registers {
+  set source [dict get $clock_sources [$inst getName]]
+  set leaf [sat_nearest_leaf $source $inst]
+  sat_touch $leaf
+  [$inst findITerm CLK] connect $leaf
+}
+
+# SCAN
+# A new register is stitched in beside the nearest register of a chain, and takes that
+# register's scan enable.
+sat_scan $new_registers $::env(FXC_SAT_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
+
+# REPEATERS
+# The cells of the release keep their sizes: only new cells and nets are repaired.
+set before_repair [sat_inst_names]
+sat_freeze_old $new_insts
+estimate_parasitics -placement
+repair_design -slew_margin $::env(FXC_SLEW_MARGIN) -cap_margin $::env(FXC_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(FXC_SETUP_MARGIN) -skip_last_gasp
+sat_thaw_old
+set repaired [sat_new_since $before_repair]
+puts "ECO: repair added [llength $repaired] cells"
+if {[llength $repaired]} {
+  sat_place $repaired $::env(OBJECTS_DIR)/sat_layout_2.json $::env(OBJECTS_DIR)/sat_place_2.tcl
+}
+lappend new_insts {*}$repaired
+check_placement -verbose
+global_connect
+
+# ROUTING
+# Nets whose pins changed lose their wires; every other wire stays as routed.
+sat_route $new_insts 1
+
+# HOLD CELLS
+# Hold is timed on the routed wires at the new registers' inputs and at the scan inputs that the
+# new registers now drive. A pin under the target gets delay cells and the changed nets are routed
+# again.
+fxc_eco_extract $::env(OBJECTS_DIR)/6_0_sat_1.spef
+global_route -start_incremental
+set hold_cells [sat_hold_cells [sat_hold_pins $new_registers $sat_changed] $::env(FXC_SAT_HOLD_TARGET)]
+if {![llength $hold_cells]} {
+  global_route -end_incremental
+} else {
+  sat_place $hold_cells $::env(OBJECTS_DIR)/sat_layout_3.json $::env(OBJECTS_DIR)/sat_place_3.tcl
+  lappend new_insts {*}$hold_cells
+  check_placement -verbose
+  global_connect
+  set ::sat_touched [dict create]
+  sat_route $hold_cells 2
+}
+
+# RESULT
+set added [expr {[sat_cell_count] - $start_cells}]
+puts "ECO: $added cells more than the release, [llength $::sat_removed_fillers] fillers removed"
+fxc_eco_extract $::env(RESULTS_DIR)/6_0_sat.spef
+fxc_eco_timing "after the ECO"
+log_cmd write_db $::env(RESULTS_DIR)/6_0_sat.odb
+puts [format "ECO run time: %d s" [expr {[clock seconds] - $start_time}]]

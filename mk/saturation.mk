@@ -1,0 +1,87 @@
+# RELEASE 1.1: SATURATION FLAGS AS A FUNCTIONAL ECO
+# The base (rtl/, tb/, designs/ and the flow) stays as released. The change is a set of patches,
+# applied in this order to a copy of the sources in SAT_TREE. The copy's design files name their
+# sources under SAT_DIR, so that sign-off reads the patched RTL, bench and vectors.
+SAT_PATCHES = eco/saturation-spec.patch eco/saturation-model.patch eco/saturation-rtl.patch \
+	eco/saturation-bench.patch
+SAT_SOURCES = rtl tb designs doc model tests sim
+SAT_DIR ?= build/eco
+SAT_TREE = $(SAT_DIR)/tree
+SAT_DESIGNS = $(SAT_DIR)/fxc.json $(SAT_DIR)/fxc_pair.json
+
+.PHONY: sat-tree
+sat-tree: $(SAT_DESIGNS)
+
+$(SAT_TREE)/.applied: $(SAT_PATCHES) $(shell git ls-files $(SAT_SOURCES) 2>/dev/null)
+	rm -rf $(SAT_TREE)
+	mkdir -p $(SAT_TREE)
+	cp -r $(SAT_SOURCES) $(SAT_TREE)/
+	for patch in $(SAT_PATCHES); do \
+		patch -p1 -s -N --no-backup-if-mismatch -d $(SAT_TREE) < $$patch || exit 1; \
+	done
+	touch $@
+
+# Every path of the copy's design files is prefixed with the copy's folder, and each bench run
+# reads the copy's vectors.
+$(SAT_DIR)/%.json: $(SAT_TREE)/.applied
+	python3 -c "$$SAT_DESIGN" $(SAT_TREE) $* $@
+
+define SAT_DESIGN
+import json
+import sys
+
+tree, name, output = sys.argv[1:]
+design = json.load(open(f"{tree}/designs/{name}.json"))
+design["files"] = [f"{tree}/{path}" for path in design["files"]]
+design["inc"] = [f"{tree}/{path}" for path in design["inc"]]
+bench = design["bench"]
+for key in ("files", "inc", "data"):
+    bench[key] = [f"{tree}/{path}" for path in bench[key]]
+bench["plusargs"] = [f"{run} +cases={tree}/tests/cases/" for run in bench["plusargs"]]
+design["spec"] = f"{tree}/{design['spec']}"
+design["model"] = f"{tree}/{design['model']}"
+json.dump(design, open(output, "w"), indent=2)
+endef
+export SAT_DESIGN
+
+# SYNTHESIS OF THE PATCHED COPY
+# The base's synthesis script and settings, on the patched RTL, in a work folder of its own.
+SAT_SYNTH_WORK ?= build/flow/fxc-saturation
+SAT_SYNTH_NETLIST = $(SAT_SYNTH_WORK)/results/asap7/fxc/base/1_2_yosys.v
+
+.PHONY: sat-synth
+sat-synth: $(SAT_TREE)/.applied
+	$(MAKE) --no-print-directory synth FXC_WORK=$(SAT_SYNTH_WORK) FXC_RTL_DIR=$(abspath $(SAT_TREE)/rtl)
+	test -s $(SAT_SYNTH_NETLIST)
+
+# ECO ON THE HAND-OFF DATABASE
+# The plan holds the patched netlist's new registers and the registers whose next state changes,
+# with every cell of their fan-in cones that the routed database lacks. eco.tcl builds them into a
+# copy of the hand-off database, places and routes only what changed, and the swap ECO then
+# repairs the changed paths.
+SAT_VARIANT = saturation
+SAT_RESULTS = $(FXC_WORK)/results/asap7/fxc/$(SAT_VARIANT)
+SAT_OBJECTS = $(FXC_WORK)/objects/asap7/fxc/$(SAT_VARIANT)
+SAT_BASE_ODB ?= $(FXC_HANDOFF)/6_final.odb
+SAT_CHANGED = access_rdata[0]$$* access_rdata[1]$$* access_rdata[4]$$*
+SAT_CORES = 8
+# Hold target (ps) of the new registers' inputs on the flow's extraction.
+SAT_HOLD_TARGET = 10
+SAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
+
+.PHONY: sat-plan sat-eco
+sat-plan: $(SAT_SYNTH_NETLIST)
+	mkdir -p $(SAT_OBJECTS)
+	openroad -python -exit flow/fxc/saturation/instances.py $(SAT_BASE_ODB) $(SAT_OBJECTS)/sat_instances.txt
+	python3 flow/fxc/saturation/plan.py --base $(FXC_RESULTS)/1_2_yosys.v --patched $(SAT_SYNTH_NETLIST) \
+		--lef $(foreach pattern,$(SAT_LEFS),"$(pattern)") --instances $(SAT_OBJECTS)/sat_instances.txt \
+		--changed $(foreach name,$(SAT_CHANGED),'$(name)') \
+		--plan $(SAT_OBJECTS)/sat_plan.json --tcl $(SAT_OBJECTS)/sat_plan.tcl
+
+sat-eco: sat-plan
+	rm -f $(addprefix $(SAT_RESULTS)/,6_0_sat.odb 6_0_sat.spef)
+	$(FXC_FLOW) FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(SAT_CORES) run \
+		RUN_SCRIPT=$(CURDIR)/flow/fxc/saturation/eco.tcl RUN_LOG_NAME_STEM=6_0_sat \
+		FXC_SAT_ODB=$(abspath $(SAT_BASE_ODB)) FXC_SAT_PLAN=$(abspath $(SAT_OBJECTS)/sat_plan.tcl) \
+		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt) FXC_SAT_HOLD_TARGET=$(SAT_HOLD_TARGET)
+	test -s $(SAT_RESULTS)/6_0_sat.odb
