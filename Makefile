@@ -63,26 +63,29 @@ ci:
 
 # SCAN SHIFT SIMULATION
 # Both simulations read the placed database unless FXC_SIM_ODB names another, such as 6_final.odb.
+# FXC_SIM_CHAINS is the chain record of that database, and FXC_SIM_WORK the folder of the runs.
 FXC_SIM_ODB ?= $(FXC_RESULTS)/3_place.odb
+FXC_SIM_CHAINS ?= $(FXC_RESULTS)/scan_chains.txt
+FXC_SIM_WORK ?= build
 
 .PHONY: scan-sim
 scan-sim:
 	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_SIM_ODB) \
-		--chains $(FXC_RESULTS)/scan_chains.txt --work build/scan
+		--chains $(FXC_SIM_CHAINS) --work $(FXC_SIM_WORK)/scan
 
 # Two copies in a row, each copy's clock 30 ps late in turn, as the row's clock allows.
 .PHONY: scan-sim-pair
 scan-sim-pair:
 	for late in west east; do \
 		FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/scan_shift.py --database $(FXC_SIM_ODB) \
-			--chains $(FXC_RESULTS)/scan_chains.txt --work build/scan-pair-$$late --pair-late $$late --skew 30 || exit 1; \
+			--chains $(FXC_SIM_CHAINS) --work $(FXC_SIM_WORK)/scan-pair-$$late --pair-late $$late --skew 30 || exit 1; \
 	done
 
 # FOUR-STATE SIMULATION
 .PHONY: four-state
 four-state:
 	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/four_state.py --database $(FXC_SIM_ODB) \
-		--work build/four_state
+		--work $(FXC_SIM_WORK)/four_state
 
 # CLOCK TREE, ROUTING AND FINISHING
 # Each stage starts from the database that the one before it saved, so a stage whose own inputs

@@ -15,8 +15,14 @@ HANDOFF_COPIES = \
 	fxc.spef=$(FXC_VIEWS_DIR)/fxc.spef=views-spef \
 	fxc.sdc=$(FXC_VIEWS_DIR)/fxc.sdc=views-sdc \
 	fxc.pins=$(FXC_VIEWS_DIR)/fxc.pins=views-pinorder \
-	model/fxc_model.py=model/fxc_model.py=source \
-	tests/gen_cases.py=tests/gen_cases.py=source
+	model/fxc_model.py=$(HANDOFF_SOURCES)model/fxc_model.py=$(HANDOFF_SOURCE_KIND) \
+	tests/gen_cases.py=$(HANDOFF_SOURCES)tests/gen_cases.py=$(HANDOFF_SOURCE_KIND)
+
+# The model and its vector generator come from the repository, or from the patched copy of an ECO
+# release, whose patches the manifest then names.
+HANDOFF_SOURCES ?=
+HANDOFF_PATCHES ?=
+HANDOFF_SOURCE_KIND = $(if $(HANDOFF_SOURCES),patched,source)
 
 .PHONY: handoff-set handoff-pack check-abutment abutment-negative
 
@@ -53,6 +59,7 @@ handoff-pack:
 		echo "fxc hand-off set"; \
 		echo "commit    $$commit"; \
 		echo "database  $(FXC_HANDOFF)/6_final.odb"; \
+		$(if $(HANDOFF_PATCHES),echo "patches   $(HANDOFF_PATCHES)";) \
 		echo; \
 		printf '%-20s %11s  %-64s  %s\n' file bytes sha256 "made by"; \
 		for entry in $(HANDOFF_COPIES) fxc_physical.v=$(FXC_HANDOFF)/6_final.odb=handoff-set; do \
@@ -60,6 +67,8 @@ handoff-pack:
 			if [ $$target = source ]; then \
 				origin="repository $$source"; \
 				git diff --quiet HEAD -- $$source || origin="$$origin, edited after the commit"; \
+			elif [ $$target = patched ]; then \
+				origin="make sat-tree, $$source"; \
 			elif [ $$file = fxc_physical.v ]; then \
 				origin="make handoff-set, write_verilog -include_pwr_gnd of $$source"; \
 			else \

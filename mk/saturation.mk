@@ -83,5 +83,49 @@ sat-eco: sat-plan
 	$(FXC_FLOW) FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(SAT_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/fxc/saturation/eco.tcl RUN_LOG_NAME_STEM=6_0_sat \
 		FXC_SAT_ODB=$(abspath $(SAT_BASE_ODB)) FXC_SAT_PLAN=$(abspath $(SAT_OBJECTS)/sat_plan.tcl) \
-		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt) FXC_SAT_HOLD_TARGET=$(SAT_HOLD_TARGET)
+		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt) FXC_SAT_HOLD_TARGET=$(SAT_HOLD_TARGET) \
+		FXC_SAT_SPEF=$(abspath $(patsubst %.odb,%.spef,$(SAT_BASE_ODB)))
 	test -s $(SAT_RESULTS)/6_0_sat.odb
+
+# REPAIR, FINISHING AND VIEWS OF THE ECO
+# The swap ECO repairs setup and hold on the ECO's routed database and extraction, and the variant
+# then takes the flow's final report and GDS steps.
+SAT_VIEWS = build/views/fxc-saturation
+SAT_PAIR_WORK = build/flow/fxc_pair-saturation
+SAT_PAIR_RESULTS = $(SAT_PAIR_WORK)/results/asap7/fxc_pair/base/
+SAT_CHECKS = build/saturation-checks
+
+.PHONY: sat-finish sat-views sat-pair-flow sat-routed-checks sat-handoff-set sat-frozen
+sat-finish:
+	$(MAKE) --no-print-directory eco-swap FXC_ECO_VARIANT=$(SAT_VARIANT) FXC_ECO_ODB=$(SAT_RESULTS)/6_0_sat.odb \
+		FXC_SWAP_SPEF=$(SAT_RESULTS)/6_0_sat.spef
+	test -s $(SAT_RESULTS)/6_final.gds
+
+sat-views:
+	$(MAKE) --no-print-directory views FXC_VIEWS_SOURCE=$(SAT_RESULTS) FXC_VIEWS_DIR=$(SAT_VIEWS) \
+		FXC_VIEWS_WORK=build/views/work-saturation
+
+sat-pair-flow:
+	$(MAKE) --no-print-directory pair-flow FXC_VIEWS=$(SAT_VIEWS) FXC_GDS=$(SAT_RESULTS)/6_final.gds PAIR_WORK=$(SAT_PAIR_WORK)
+
+# The own checks of the release, on the ECO's database, its chains, its views and the pair built on them.
+sat-routed-checks:
+	$(MAKE) scan-sim scan-sim-pair four-state FXC_SIM_ODB=$(SAT_RESULTS)/6_final.odb \
+		FXC_SIM_CHAINS=$(SAT_RESULTS)/scan_chains.txt FXC_SIM_WORK=$(SAT_CHECKS)
+	$(MAKE) check-liberty own-checks FXC_VIEWS_DIR=$(SAT_VIEWS) FXC_VIEWS_WORK=build/views/work-saturation \
+		FXC_CHECK_RESULTS=$(SAT_RESULTS) PAIR_CHECK_RESULTS=$(SAT_PAIR_RESULTS) OWN_CHECKS=$(SAT_CHECKS)/own
+	$(MAKE) pair-timing FXC_VIEWS=$(SAT_VIEWS) FXC_GDS=$(SAT_RESULTS)/6_final.gds PAIR_WORK=$(SAT_PAIR_WORK)
+
+sat-handoff-set: $(SAT_TREE)/.applied
+	$(MAKE) --no-print-directory handoff-pack FXC_HANDOFF=$(SAT_RESULTS) FXC_VIEWS_DIR=$(SAT_VIEWS) \
+		HANDOFF_DIR=build/handoff-saturation HANDOFF_SOURCES=$(SAT_TREE)/ HANDOFF_PATCHES="$(SAT_PATCHES)"
+
+# The patched vector generator writes the patched vectors again, and the patched model passes its
+# own tests.
+.PHONY: sat-vectors
+sat-vectors: sat-tree
+	rm -rf $(SAT_DIR)/cases-patched
+	cp -r $(SAT_TREE)/tests/cases $(SAT_DIR)/cases-patched
+	python3 $(SAT_TREE)/tests/gen_cases.py > /dev/null
+	diff -r -q $(SAT_DIR)/cases-patched $(SAT_TREE)/tests/cases
+	python3 -m pytest -q -p no:cacheprovider $(SAT_TREE)/model/test_model.py

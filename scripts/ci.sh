@@ -12,12 +12,13 @@ PAIR_FUNCTION_CORES=4
 FXC_EARLY_CORES=6
 PAIR_EARLY_CORES=2
 PAIR_SYNTH_CORES=1
+SAT_FUNCTION_CORES=3
 
 LOGS=build/ci
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.result
 STEPS=(model vectors unit signoff_fxc_function signoff_pair_function row_bench bench_exit
-  flow_place check_floorplan signoff_fxc_early pair_synth signoff_pair_early)
+  flow_place check_floorplan signoff_fxc_early pair_synth signoff_pair_early sat_vectors signoff_sat_function)
 begin=$(date +%s)
 
 # Each step leaves its exit status and time in NAME.result. A step without one is a failure.
@@ -60,6 +61,13 @@ FUNCTION_CHECKS=lock,design,bench,mutants,coverage
   step signoff_fxc_function signoff run signoff/fxc.toml -j "$FXC_FUNCTION_CORES" --only "$FUNCTION_CHECKS" &
   step signoff_pair_function signoff run signoff/fxc_pair.toml -j "$PAIR_FUNCTION_CORES" --only "$FUNCTION_CHECKS"
   wait
+) &
+
+# PATCHED COPY OF RELEASE 1.1
+# The copy's model, vectors and bench, on the copy's own vectors.
+(
+  step sat_vectors make --no-print-directory sat-vectors
+  step signoff_sat_function signoff run signoff/fxc_saturation.toml -j "$SAT_FUNCTION_CORES" --only "$FUNCTION_CHECKS"
 ) &
 
 # UNIT AND ROW BENCHES

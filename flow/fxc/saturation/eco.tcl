@@ -107,6 +107,16 @@ foreach inst $new_registers {
 # register's scan enable.
 sat_scan $new_registers $::env(FXC_SAT_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
 
+# HOLD CELLS
+# Hold is timed on an extraction of the routed wires that stay, in which the nets that the ECO
+# touched have no wire yet: their delays are short, so hold is judged on the safe side. The new
+# registers' inputs, the scan inputs that they now drive and the changed registers' inputs get
+# delay cells up to the target.
+sat_unroute $new_insts
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+set hold_cells [sat_hold_cells [sat_hold_pins $new_registers $sat_changed] $::env(FXC_SAT_HOLD_TARGET)]
+puts "ECO: [llength $hold_cells] delay cells for hold"
+
 # REPEATERS
 # The cells of the release keep their sizes: only new cells and nets are repaired.
 set before_repair [sat_inst_names]
@@ -115,8 +125,8 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(FXC_SLEW_MARGIN) -cap_margin $::env(FXC_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(FXC_SETUP_MARGIN) -skip_last_gasp
 sat_thaw_old
-set repaired [sat_new_since $before_repair]
-puts "ECO: repair added [llength $repaired] cells"
+set repaired [concat $hold_cells [sat_new_since $before_repair]]
+puts "ECO: repair added [expr {[llength $repaired] - [llength $hold_cells]}] cells"
 if {[llength $repaired]} {
   sat_place $repaired $::env(OBJECTS_DIR)/sat_layout_2.json $::env(OBJECTS_DIR)/sat_place_2.tcl
 }
@@ -128,27 +138,12 @@ global_connect
 # Nets whose pins changed lose their wires; every other wire stays as routed.
 sat_route $new_insts 1
 
-# HOLD CELLS
-# Hold is timed on the routed wires at the new registers' inputs and at the scan inputs that the
-# new registers now drive. A pin under the target gets delay cells and the changed nets are routed
-# again.
-fxc_eco_extract $::env(OBJECTS_DIR)/6_0_sat_1.spef
-global_route -start_incremental
-set hold_cells [sat_hold_cells [sat_hold_pins $new_registers $sat_changed] $::env(FXC_SAT_HOLD_TARGET)]
-if {![llength $hold_cells]} {
-  global_route -end_incremental
-} else {
-  sat_place $hold_cells $::env(OBJECTS_DIR)/sat_layout_3.json $::env(OBJECTS_DIR)/sat_place_3.tcl
-  lappend new_insts {*}$hold_cells
-  check_placement -verbose
-  global_connect
-  set ::sat_touched [dict create]
-  sat_route $hold_cells 2
-}
-
 # RESULT
 set added [expr {[sat_cell_count] - $start_cells}]
 puts "ECO: $added cells more than the release, [llength $::sat_removed_fillers] fillers removed"
+set out [open $::env(RESULTS_DIR)/sat_removed.txt w]
+puts $out [join [concat $::sat_removed_fillers $::sat_swept] \n]
+close $out
 fxc_eco_extract $::env(RESULTS_DIR)/6_0_sat.spef
 fxc_eco_timing "after the ECO"
 log_cmd write_db $::env(RESULTS_DIR)/6_0_sat.odb

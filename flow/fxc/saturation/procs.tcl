@@ -1,6 +1,7 @@
 # BOOKKEEPING
 set ::sat_touched [dict create]
 set ::sat_removed_fillers {}
+set ::sat_swept {}
 
 proc sat_touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
@@ -70,6 +71,7 @@ proc sat_sweep {net} {
       if {[$iterm isInputSignal]} { lappend inputs $other }
     }
     puts "ECO: swept [$driver getName] ([$master getName])"
+    lappend ::sat_swept [$driver getName]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     incr count
@@ -332,7 +334,8 @@ proc fxc_eco_pin_net {pin} {
 }
 
 # ROUTING OF THE TOUCHED NETS
-proc sat_route {insts round} {
+# Every net of a new cell, and every net whose pins changed, loses its wires.
+proc sat_unroute {insts} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -347,7 +350,12 @@ proc sat_route {insts round} {
       incr destroyed
     }
   }
-  puts "ECO round $round: [dict size $::sat_touched] nets to route, $destroyed of them lose their wires"
+  return $destroyed
+}
+
+proc sat_route {insts round} {
+  set destroyed [sat_unroute $insts]
+  puts "ECO round $round: [dict size $::sat_touched] nets to route, $destroyed more lose their wires"
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_$round.rpt
   sat_detailed_route $::env(REPORTS_DIR)/6_0_sat_drc_$round.rpt
 }
@@ -360,6 +368,13 @@ proc fxc_eco_extract {spef} {
 }
 
 # HOLD CELLS
+# The release's SPEF, without the check that every driver is annotated: new nets have no wires.
+proc sat_read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
 proc sat_hold_pins {registers changed} {
   set pins {}
   foreach inst $registers {
@@ -401,7 +416,16 @@ proc sat_hold_cells {pins target} {
       set buffer "sat_hold_[llength $added]"
       insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name $buffer \
         -net_name "${buffer}_net" -location [lmap value $location {expr {$value / double([$block getDbUnitsPerMicron])}}]
-      lappend added [$block findInst $buffer]
+      # The buffer's name may carry a suffix, so it is found as the pin's new driver.
+      set driver ""
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ne "HB4xp67_ASAP7_75t_L"} {
+        error "ECO: no delay cell in front of $name"
+      }
+      lappend added $driver
+      sat_touch [[sta::sta_to_db_pin $pin] getNet]
       puts [format "ECO: %s hold %.2f ps, delay cell %s added" $name $slack $buffer]
     }
     set slack [sat_pin_hold $pin]
