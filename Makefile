@@ -109,6 +109,7 @@ handoff:
 	$(MAKE) --no-print-directory eco-swap
 
 # SIGN-OFF
+# Release 1.0 and then the ECO of release 1.1 (mk/saturation.mk) are built and signed off.
 # Both levels are rebuilt to GDS, the block's views are written, and the sign-off command and the
 # own checks run on the routed results. The hand-off, the views and the pair come first; then the
 # block's sign-off, the routed checks and the hand-off set run side by side, and the pair's sign-off
@@ -123,6 +124,7 @@ PAIR_SIGNOFF_ARGS ?= --record
 signoff: handoff
 	$(MAKE) --no-print-directory views pair-flow
 	$(MAKE) --no-print-directory -k -j3 signoff-pair routed-checks handoff-set
+	$(MAKE) --no-print-directory sat-signoff
 
 signoff-fxc: views pair-flow
 	test -s $(FXC_HANDOFF)/6_final.odb

@@ -217,6 +217,92 @@ Findings
      - ``zoom_rate`` (zoomed entry 7) passes with the mutant; every drain
        run checks the 1,440-beat order
 
+Release 1.1 change review
+-------------------------
+
+The change plan of release 1.1 (saturation flags, made as a functional ECO on
+the release 1.0 block, *Markethill-FXC plan*, section Release 1.1: saturation
+flags) was read for faults against the requirements, the plan, the released
+specification and RTL, and the sign-off command's notes on ECOs before the
+change was made. The plan was corrected for each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - One flag for both sets: integration N is clean and the boundary burst
+       of N+1 clips. Late updates of N reach the old set for about 300
+       cycles after the swap while N+1 fills the new one, and the old set
+       drains for up to 6,000 cycles. Software that reads the flag when N's
+       drain ends sees 1, marks N as clipped and clears it, so N+1 then
+       reads clean.
+     - high
+     - One flag for each set, set by any clip of an update to that set and
+       cleared at the swap that makes the set active. ``STATUS.saturated``
+       shows the flag of the set that is draining or was drained last, and
+       is final by the cycle in which ``STATUS.drain_busy`` falls.
+     - ``saturation`` (patched bench): a clean integration, then one whose
+       boundary burst clips; STATUS reads 0 during and at the end of the
+       first drain and 1 at the end of the second. Every drain-end read
+       polls STATUS until ``drain_busy`` is 0 and checks that same read. An
+       RTL assertion checks that no clip reaches a drained set after its
+       drain has ended.
+   * - CR-2
+     - A flag fed by the additions alone: two stations at exponent 15 (shift
+       30) give a product that clips, and no lane or bank addition
+       overflows, so the flag stays 0 on a clipped result.
+     - high
+     - Every saturation point of section Numbers is a source: the product
+       after its shift (coarse and zoom), each lane addition and each bank
+       addition.
+     - ``saturation``: one integration for each source alone, the coarse
+       product's clip with no addition clipping included; model tests for
+       each source. Run against the release 1.0 RTL, every such check
+       fails.
+   * - CR-3
+     - A frozen check that keeps placement with the filler locked leaves no
+       site for the new cells; removing filler fails placement unless
+       listed; goals fixed from the patch alone are exceeded by the
+       router's neighbours, repeaters and hold cells.
+     - medium
+     - Filler is removed only under new cells and listed under ``except``
+       with that reason; cells moved stays 0; cells added and nets rerouted
+       have goals set from the patch with a stated allowance.
+     - The saturation configuration's ``frozen`` and ``goals`` checks
+       (runs/saturation-eco.rst)
+   * - CR-4
+     - A soft clear arrives while a clipping zoomed burst is in the
+       read-modify-write pipeline: the banks end empty but the flag reads 1,
+       or with the other priority a real clip is lost.
+     - medium
+     - Reset and soft clear win over a clip, and clips are ignored from the
+       soft clear's cycle until ``STATUS.clearing`` falls. No
+       write-1-to-clear remains on the flag.
+     - ``saturation``: a soft clear about 220 cycles into a clipping zoomed
+       burst reads 0 after ``clearing`` falls and after the next clean
+       integration; a write of ones to STATUS leaves the flag at 1; a core
+       reset in a clipping zoomed burst reads 0 after it.
+   * - CR-5
+     - The sources are six lanes in the southern band and the banks on the
+       north edge, and the status register is over 200 um from the eastern
+       banks. A cone copied from a flat resynthesis has no repeaters and a
+       threshold swap adds none, so slew, capacitance and setup at SS fail,
+       and the new flops' scan paths can need hold cells at FF.
+     - medium
+     - Each flag is registered next to its adder and the combined flag is
+       pipelined to the register file (3 cycles from the clipped write to
+       the flag). The ECO may add repeaters and hold cells, counted in its
+       goals.
+     - The saturation configuration's ``slack`` and ``electrical`` checks,
+       and the scan shift simulation on the ECO database
+       (runs/saturation-eco.rst)
+
 Thin margins
 ------------
 

@@ -65,8 +65,6 @@ SAT_OBJECTS = $(FXC_WORK)/objects/asap7/fxc/$(SAT_VARIANT)
 SAT_BASE_ODB ?= $(FXC_HANDOFF)/6_final.odb
 SAT_CHANGED = access_rdata[0]$$* access_rdata[1]$$* access_rdata[4]$$*
 SAT_CORES = 8
-# Hold target (ps) of the new registers' inputs on the flow's extraction.
-SAT_HOLD_TARGET = 10
 SAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
 
 .PHONY: sat-plan sat-eco
@@ -83,8 +81,7 @@ sat-eco: sat-plan
 	$(FXC_FLOW) FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(SAT_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/fxc/saturation/eco.tcl RUN_LOG_NAME_STEM=6_0_sat \
 		FXC_SAT_ODB=$(abspath $(SAT_BASE_ODB)) FXC_SAT_PLAN=$(abspath $(SAT_OBJECTS)/sat_plan.tcl) \
-		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt) FXC_SAT_HOLD_TARGET=$(SAT_HOLD_TARGET) \
-		FXC_SAT_SPEF=$(abspath $(patsubst %.odb,%.spef,$(SAT_BASE_ODB)))
+		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt)
 	test -s $(SAT_RESULTS)/6_0_sat.odb
 
 # REPAIR, FINISHING AND VIEWS OF THE ECO
@@ -129,3 +126,26 @@ sat-vectors: sat-tree
 	python3 $(SAT_TREE)/tests/gen_cases.py > /dev/null
 	diff -r -q $(SAT_DIR)/cases-patched $(SAT_TREE)/tests/cases
 	python3 -m pytest -q -p no:cacheprovider $(SAT_TREE)/model/test_model.py
+
+# BUILD AND SIGN-OFF OF RELEASE 1.1
+# The ECO starts from the hand-off database of release 1.0, which make handoff builds first. The
+# pair's sign-off reads the block's verdict, so it follows the block's.
+SAT_SIGNOFF_JOBS ?= 6
+SAT_PAIR_SIGNOFF_ARGS ?= --record
+
+.PHONY: sat-build signoff-sat signoff-sat-pair sat-signoff sat-frozen-check
+sat-build: $(HANDOFF_RESULTS)
+	$(MAKE) --no-print-directory sat-synth
+	$(MAKE) --no-print-directory sat-eco
+	$(MAKE) --no-print-directory sat-finish
+
+signoff-sat: sat-tree
+	test -s $(SAT_RESULTS)/6_final.odb
+	signoff run signoff/fxc_saturation.toml -j $(SAT_SIGNOFF_JOBS)
+
+signoff-sat-pair: signoff-sat
+	signoff run signoff/fxc_pair_saturation.toml -j $(PAIR_SIGNOFF_JOBS) $(SAT_PAIR_SIGNOFF_ARGS)
+
+sat-signoff: sat-build
+	$(MAKE) --no-print-directory sat-views sat-pair-flow
+	$(MAKE) --no-print-directory -k -j3 signoff-sat-pair sat-routed-checks sat-handoff-set
