@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 4d1a4be..415a21d 100644
+index 4d1a4be..8f84412 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -146,6 +146,37 @@ drained.
@@ -72,6 +72,27 @@ index 4d1a4be..415a21d 100644
  Soft clear while clearing         The clear starts again for 256 cycles.
  Boundary and soft clear in one    The soft clear wins; the boundary is not
  cycle                             acted on (the parity still toggles).
+@@ -311,6 +351,20 @@ Integration notes
+   of hold margin, less the clock difference between the two copies, and the
+   new bit a half cycle later. The 30 ps that the row's clock allows between
+   neighbours leaves both checks far from their limits in either direction.
++- The chains of release 1.1 hold these flops, each chain in the order of the
++  chain record that the flow writes (``scan_chains.txt``):
++
++  ===== ========= ======== ======================================
++  Chain Clock     Flops    Change from release 1.0
++  ===== ========= ======== ======================================
++  0     core_clk  1,555    17 saturation flag registers added
++  1     core_clk  1,551    13 added
++  2     core_clk  1,550    12 added
++  3     core_clk  1,539    1 added
++  4-6   core_clk  1,538    none
++  7     core_clk  1,539    none
++  8     apb_clk   53       none
++  ===== ========= ======== ======================================
+ 
+ Verification figures
+ --------------------
 diff --git a/doc/plan.rst b/doc/plan.rst
 index 49c4f6d..f88492a 100644
 --- a/doc/plan.rst

@@ -108,20 +108,19 @@ foreach inst $new_registers {
 sat_scan $new_registers $::env(FXC_SAT_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
 
 # HOLD CELLS
-# Hold is timed on an extraction of the routed wires that stay, in which the nets that the ECO
-# touched have no wire yet: their delays are short, so hold is judged on the safe side. The new
-# registers' inputs, the scan inputs that they now drive and the changed registers' inputs get
-# delay cells up to the target.
+# Hold is estimated from the placement, as the flow's own repair after the tree does, and held to
+# the flow's hold margin at the new registers' inputs, at the scan inputs that they now drive and
+# at the changed registers' inputs. Those pins get delay cells up to the margin.
 sat_unroute $new_insts
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-set hold_cells [sat_hold_cells [sat_hold_pins $new_registers $sat_changed] $::env(FXC_SAT_HOLD_TARGET)]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set hold_cells [sat_hold_cells [sat_hold_pins $new_registers $sat_changed] $::env(FXC_HOLD_MARGIN)]
 puts "ECO: [llength $hold_cells] delay cells for hold"
 
 # REPEATERS
 # The cells of the release keep their sizes: only new cells and nets are repaired.
 set before_repair [sat_inst_names]
 sat_freeze_old $new_insts
-estimate_parasitics -placement
 repair_design -slew_margin $::env(FXC_SLEW_MARGIN) -cap_margin $::env(FXC_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(FXC_SETUP_MARGIN) -skip_last_gasp
 sat_thaw_old
@@ -141,8 +140,12 @@ sat_route $new_insts 1
 # RESULT
 set added [expr {[sat_cell_count] - $start_cells}]
 puts "ECO: $added cells more than the release, [llength $::sat_removed_fillers] fillers removed"
+# The removed cells of the netlist, and apart from them the filler removed under new cells.
 set out [open $::env(RESULTS_DIR)/sat_removed.txt w]
-puts $out [join [concat $::sat_removed_fillers $::sat_swept] \n]
+puts $out [join $::sat_swept \n]
+close $out
+set out [open $::env(RESULTS_DIR)/sat_removed_fillers.txt w]
+puts $out [join $::sat_removed_fillers \n]
 close $out
 fxc_eco_extract $::env(RESULTS_DIR)/6_0_sat.spef
 fxc_eco_timing "after the ECO"

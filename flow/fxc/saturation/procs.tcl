@@ -238,6 +238,8 @@ proc sat_scan {registers chains_in chains_out} {
     set target [sat_centre $inst]
     set best ""
     dict for {index chain} $chains {
+      # Every new register runs on core_clk, so the apb_clk chain takes none.
+      if {[lindex [dict get $chain head] 1] ne "core_clk"} continue
       set position 0
       foreach name [dict get $chain flops] {
         set other [$block findInst $name]
@@ -356,8 +358,79 @@ proc sat_unroute {insts} {
 proc sat_route {insts round} {
   set destroyed [sat_unroute $insts]
   puts "ECO round $round: [dict size $::sat_touched] nets to route, $destroyed more lose their wires"
+  sat_pin_access
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_$round.rpt
+  # The global router has guides for every net, and the detailed router routes every net that has
+  # guides, so only the nets to route keep theirs; the others keep their wires as they are.
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $::sat_touched [$net getName]]} continue
+    $net clearGuides
+    incr cleared
+  }
+  puts "ECO round $round: guides of $cleared untouched nets cleared"
   sat_detailed_route $::env(REPORTS_DIR)/6_0_sat_drc_$round.rpt
+}
+
+# A pin without an access point loses the wires of its cell's nets and of the cells beside it.
+proc sat_free_pin {iterm} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set row_y [$box yMin]
+  set left [expr {[$box xMin] - 1000}]
+  set right [expr {[$box xMax] + 1000}]
+  set neighbours [list $inst]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && abs([$other_box yMin] - $row_y) <= [$box getDY]
+        && [$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+      lappend neighbours $other
+    }
+  }
+  foreach other $neighbours {
+    foreach other_iterm [$other getITerms] {
+      set net [$other_iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      sat_touch $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] has no access point; the nets of [llength $neighbours] cells around it lose their wires"
+  set freed {}
+  foreach other $neighbours {
+    foreach other_iterm [$other getITerms] {
+      set net [$other_iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend freed $other_iterm }
+    }
+  }
+  return $freed
+}
+
+# PIN ACCESS
+# Every pin of a net to route needs an access point. The kept wires of other nets can leave a pin
+# of an old cell without one (DRT-1231, which stops the router only at the end of a pass), so the
+# nets of that cell and of the cells beside it lose their wires too, and access is computed again.
+proc sat_pin_access {} {
+  set block [ord::get_db_block]
+  set args {}
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  for {set round 1} {$round <= 3} {incr round} {
+    log_cmd pin_access {*}$args
+    set blocked {}
+    dict for {name net} $::sat_touched {
+      foreach iterm [$net getITerms] {
+        if {![llength [$iterm getPrefAccessPoints]]} { lappend blocked $iterm }
+      }
+    }
+    puts "ECO pin access $round: [llength $blocked] pins without an access point"
+    if {![llength $blocked]} return
+    foreach iterm $blocked { sat_free_pin $iterm }
+  }
+  error "ECO: pins without an access point remain after three rounds"
 }
 
 # EXTRACTION
@@ -368,13 +441,6 @@ proc fxc_eco_extract {spef} {
 }
 
 # HOLD CELLS
-# The release's SPEF, without the check that every driver is annotated: new nets have no wires.
-proc sat_read_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $spef
-  }
-}
-
 proc sat_hold_pins {registers changed} {
   set pins {}
   foreach inst $registers {
@@ -397,7 +463,8 @@ proc sat_hold_pins {registers changed} {
 proc sat_pin_hold {pin} {
   set worst ""
   foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1] {
-    set slack [sta::time_sta_ui [get_property $path slack]]
+    # The path's slack property is in the user's time unit, ps.
+    set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
   return $worst
@@ -431,6 +498,8 @@ proc sat_hold_cells {pins target} {
     set slack [sat_pin_hold $pin]
     if {$slack ne "" && $slack < $target} {
       puts [format "ECO: %s still at %.2f ps of hold after six delay cells" $name $slack]
+    } elseif {$count} {
+      puts [format "ECO: %s hold %.2f ps with %d delay cells" $name $slack $count]
     }
   }
   return $added
@@ -460,12 +529,20 @@ proc sat_detailed_route {drc_report} {
     if {$attempt == 3 || ![llength $pins]} {
       error $message
     }
+    # The freed nets get guides again: reconnecting a pin marks its net for the global router.
+    set freed {}
     foreach {match pin} $pins {
-      set net [fxc_eco_pin_net $pin]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      puts "ECO attempt $attempt: $pin has no access point, [$net getName] loses its wires"
+      set split [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+      lappend freed {*}[sat_free_pin [$inst findITerm [string range $pin [expr {$split + 1}] end]]]
     }
+    global_route -start_incremental
+    foreach iterm $freed {
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
   }
   if {![design_is_routed]} {
     error "ECO: routing left unrouted nets"
