@@ -1,0 +1,126 @@
+Release 1.1: the saturation ECO, working runs
+==============================================
+
+Release 1.1 adds the accumulator saturation flags (*Markethill-FXC plan*,
+section Release 1.1: saturation flags) as a functional ECO on the hand-off
+database of release 1.0. The runs below used round 9's build, the clean
+rebuild of release 1.0 (runs/round-9.rst), as the base: its eco variant is
+the start database, its synthesis netlist the base netlist and its chain
+record the base chains. Nothing of the base was rebuilt or changed.
+
+Patched copy and bench
+----------------------
+
+``make sat-tree`` applies the four patches under eco/ to a copy of rtl/,
+tb/, designs/, doc/, model/, tests/ and sim/ in build/eco/tree. The patched
+bench has twelve runs, the new ``saturation`` run among them (the scenarios
+are listed in the review table, CR-1 to CR-4).
+
+=============================================== ===============================
+Check on the patched copy                       Result
+=============================================== ===============================
+``signoff run signoff/fxc_saturation.toml``     lock, design, bench (16 of 16),
+``--only lock,design,bench,coverage,mutants``   coverage and mutants pass; 29 of
+                                                30 and 16 of 20 caught, the same
+                                                five survivors as release 1.0
+The same on ``signoff/fxc_pair_saturation.toml`` lock, design, bench, coverage
+                                                and mutants pass
+``make sat-vectors``                            the patched generator writes the
+                                                patched vectors again; 31 model
+                                                tests pass
+Patched bench on the release 1.0 RTL            every run fails on ``ID``; the
+                                                ``saturation`` run fails all 8
+                                                checks that expect a flag of 1
+=============================================== ===============================
+
+None of the 30 drawn mutants falls in the new logic, so the mutant figures
+say nothing about it; the runs against the release 1.0 RTL, and with each
+expected flag flipped (all 21 STATUS checks of the ``saturation`` run fail),
+show that the new checks can fail.
+
+Plan
+----
+
+``make sat-synth`` synthesizes the patched RTL with the base's synthesis
+script into build/flow/fxc-saturation (4 minutes). Synthesis maps the whole
+design afresh, so little of the unchanged logic keeps its structure: a
+structural comparison of the two netlists found 7,577 register inputs that
+differ, almost all of them equal logic mapped differently. ``plan.py``
+therefore takes the registers that the patch changes by name (new registers,
+and ``access_rdata`` bits 0, 1 and 4, whose read values change with ``ID``
+and ``STATUS``) and copies their fan-in cones from the patched netlist, down
+to registers and ports. Where a cone net has the same structure as a base
+net whose driver is still in the routed database, that driver is used.
+
+::
+
+   plan: 43 new registers, 3 changed register pins, 0 registers gone, 1474 new gates, 1517 new nets
+
+ECO stage
+---------
+
+``make sat-eco`` runs flow/fxc/saturation/eco.tcl on eight threads on a copy
+of the hand-off database in the ``saturation`` variant:
+
+- The 1,517 cells are placed in filler next to what they connect to: 1,697
+  filler cells are removed under them and the gaps beside them filled again
+  (median distance to the target 0.87 um, largest 18.9 um). No other cell
+  moves.
+- The three changed registers take their new next state, and 115 cells that
+  fed only the old one are swept.
+- Each new register joins the leaf net of the nearest register under the same
+  clock gate, and is stitched into the chain of the nearest chained register,
+  ahead of it: chains 0 to 3 gain 17, 13, 12 and 1 flops.
+- Hold at the new inputs and the scan inputs that the new registers now
+  drive, estimated from the placement as the flow's repair after the tree
+  does, is held to the flow's 11 ps margin: 61 delay cells (one each; the
+  worst input before, ``u_drain.lane[2]/SI``, was at -30.5 ps).
+  ``repair_design`` and ``repair_timing -setup`` on the new nets alone
+  changed nothing.
+
+Checks of the unrouted ECO database (its placement and netlist are those of
+the routed one), with a scratch configuration that names it as files.odb:
+
+==================== ===================================================
+Check                Result
+==================== ===================================================
+equiv                PASS, 6 of 6: the ECO's netlist equals the patched
+                     synthesis register by register (scan_en held at 0)
+structure            PASS, 7 of 7
+gatesim              PASS, 24 of 24: the patched bench's twelve runs on the
+                     patched synthesis and on the ECO's netlist
+frozen               PASS, 6 of 6: pins, pin order and outline unchanged;
+                     placement allows the 115 swept cells and clock tree
+                     the 43 new sinks under ``except``
+goals (frozen only)  cells_added 1,578, cells_moved 0, cells_removed 115
+==================== ===================================================
+
+The frozen check leaves physical-only cells out, so the filler removed under
+new cells counts neither as removed nor as moved, and needs no entry.
+
+Routing
+-------
+
+Routing is where the stage stands. What was seen, in order:
+
+1. The global router's incremental start, on a database read from disk,
+   gives every net guides, and the detailed router routes every net that
+   has guides. Its track assignment took 322,216 vertical wires, the whole
+   design; the first runs were stopped.
+2. With the guides of the 68,361 untouched nets cleared, track assignment
+   takes 23,106 vertical wires, those of the 3,110 nets that the ECO
+   touched. The first optimization pass still ran at about 10% in 5
+   minutes on eight threads.
+3. In every run the first pass reported ``[ERROR DRT-1231] Pin
+   u_fft.exponent_imag[1][3]$_DFF_P_/SE does not have access point``, a
+   pin of an old register on a scan-enable net that a new register joined.
+   The pin access run before routing (``pin_access``) finds an access point
+   for every pin of the touched nets (``#stdCellPinNoAp = 0``), and no new
+   cell lies within 3 um of that register.
+
+What was not run
+----------------
+
+No routed ECO database exists yet, so the swap ECO, finishing, the
+configuration's whole sign-off run, the own checks on the ECO database, its
+views, the pair on those views and a clean ``make signoff`` were not run.

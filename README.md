@@ -14,14 +14,17 @@ The picture is round 9, the routed block of release 1.0 (runs/round-9.rst).
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
-integration are [doc/integration.rst](doc/integration.rst).
+integration are [doc/integration.rst](doc/integration.rst). Release 1.1's
+change (saturation flags) is a set of patches under eco/ to a copy of the
+sources, with its specification in the patched documents.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`, on the commit that adds this release note. Its
-design and flow are those of commit 907d45b; the commits after it change the
-pair's crossing entry (1337d74), records, documents and the pair's pending
-reasons, and no file that the block's build reads.
+Release 1.0 is commit 6b84b9f, which adds this release note. Its design and
+flow are those of commit 907d45b; the commits between them change the pair's
+crossing entry (1337d74), records, documents and the pair's pending reasons,
+and no file that the block's build reads. The commits after 6b84b9f leave
+rtl/, tb/, designs/ and the flow of release 1.0 as they are.
 
 - `make signoff` ran once from a clean checkout of 907d45b, with an empty
   build folder, an empty HOME and only the machine's tools on PATH, and
@@ -49,6 +52,38 @@ What chip integration receives is the hand-off set of `make handoff-set`
 cells, SPEF, SDC, pin order, the NumPy model and its vector generator, and a
 manifest naming the run and commit of each file); nothing of it is
 committed.
+
+## Release 1.1 (in work, not released)
+
+Release 1.1 adds a saturation flag for each accumulator set, shown in
+`STATUS.saturated`, and `ID` 0x4658_4302 (*Markethill-FXC interface*,
+section Saturation flags). It is made the way the requirements lay down for
+an ECO: the base keeps its RTL, bench and flow, the change is four patches
+under eco/ that `make sat-tree` applies to build/eco/tree, and the ECO stage
+(`make sat-synth sat-eco`, flow/fxc/saturation/) builds the change into a
+copy of release 1.0's hand-off database. Its own sign-off configuration is
+signoff/fxc_saturation.toml (the locked `fxc` limits, a `[frozen]` table and
+the ECO's goals), and signoff/fxc_pair_saturation.toml is the pair on its
+views. The state, from working runs on round 9's build at commits 9199af4 to
+86c855d (runs/saturation-eco.rst):
+
+- Done: the patched specification, model, vectors, bench and RTL. The
+  patched copy passes sign-off's lock, design, bench, coverage and mutants
+  at both levels (the block's bench with its twelfth run, `saturation`), and
+  the patched bench fails on the release 1.0 RTL. CI runs these beside the
+  other function checks.
+- Done: the ECO's plan (43 registers and 1,474 gates from the patched
+  synthesis), placement in filler with no other cell moved, the sweep of 115
+  dead cells, clock and scan joins, and 61 hold cells. On the unrouted ECO
+  database, sign-off's `equiv` (against the patched synthesis), `structure`,
+  `gatesim` and `frozen` checks pass.
+- Open: the ECO's detailed routing. Incremental routing of only the touched
+  nets was not reached in this work: the router first routed the whole
+  design, and with the other nets' guides cleared it reports a pin without
+  an access point (DRT-1231) that its own pin access does not show. Until
+  it routes, the swap ECO, finishing, the configuration's whole sign-off
+  run, the own checks on the ECO database, its views, the pair on them, a
+  clean `make signoff` and `signoff run --release` of 1.1 were not run.
 
 ## Targets and results
 
@@ -107,6 +142,10 @@ at commits b8651c7, 5fe8f3b and 44b802b, and 34 minutes on the slower
 machine of round 9 at 6b84b9f, the commit of release 1.0 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
+- Release 1.1 is not released: its ECO database is not routed yet, so it has
+  no sign-off run, views, pair or clean `make signoff` (section Release 1.1
+  above, runs/saturation-eco.rst). `make signoff` now goes on from release
+  1.0 to the ECO and stops where the ECO's routing stops.
 - `fxc_pair` is not signed off. Its whole sign-off on round 9 ends SIGNOFF OPEN with 25 checks passed, every failure under one of its four 'tool:' rows (runs/round-9.rst). Its four 'tool:' rows
   are limits of the sign-off command, not of the design: the outer ports'
   budgets count from the top's clock pin (hold -170.1 ps at SS on an outer
@@ -125,9 +164,10 @@ Open (sign-off items also in signoff/pending):
 
 ## Running it
 
-The test command is `make ci` (what `.ci/run` calls). In four groups side by
+The test command is `make ci` (what `.ci/run` calls). In five groups side by
 side it runs the model's unit tests, the vector check, the unit benches,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+`signoff run --only lock,design,bench,mutants,coverage` at both levels and on
+release 1.1's patched copy (after `make sat-vectors`), the
 four-copy row bench, a planted bench error that must end with a non-zero
 status, the flow of `fxc` through global placement with its own checks,
 `signoff run --early` on the placed `fxc` and on the synthesized `fxc_pair`,
@@ -161,4 +201,7 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy, and pytest
 | `make row-bench`, `make row-bench-negative` | four abutted copies in the worst case of the drain, and the same run failing at a 5,000-cycle limit |
 | `make layout-image` | the pictures in runs/ from the flow's own final pictures |
 | `make pair-bumps` | the pair's drop analysis at its bump array, and the bump list that sign-off reads |
-| `make signoff` | the block to GDS with its ECO, its views and the pair's flow from a clean checkout; then side by side the block's `signoff run` (faults planted), every own check and the hand-off set, and the pair's `signoff run --record` after the block's |
+| `make sat-tree`, `make sat-vectors` | release 1.1's patched copy of the sources in build/eco/tree, with design files in build/eco; its vectors written again and its model's tests |
+| `make sat-synth`, `make sat-eco`, `make sat-frozen` | the patched copy synthesized with the base's script; the ECO on release 1.0's hand-off database (`saturation` variant); the `[frozen]` table of the ECO's configuration from the ECO's record |
+| `make sat-finish`, `make sat-views`, `make sat-pair-flow`, `make sat-routed-checks`, `make sat-handoff-set` | the swap ECO and finishing of the ECO database, its views, the pair on them, the own checks and the hand-off set of release 1.1 |
+| `make signoff` | the block to GDS with its ECO, its views and the pair's flow from a clean checkout; then side by side the block's `signoff run` (faults planted), every own check and the hand-off set, and the pair's `signoff run --record` after the block's; then release 1.1: the patched copy's synthesis, the ECO and its finishing, its views and pair, and the same runs and checks on them (mk/saturation.mk) |
