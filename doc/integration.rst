@@ -15,6 +15,30 @@ named. Round 9 was rebuilt from a clean checkout and its sign-off ends
 SIGNOFF PASS. Each figure names its run record, and each will change with
 the next flow round.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation flags as an ECO on release 1.0's block. For
+chip integration it changes the following, and nothing else:
+
+================ ===========================================================
+Item             Change
+================ ===========================================================
+Ports            none: names, widths, sides, layers and pin order stay
+Outline, pins    unchanged; the ECO moves no cell of release 1.0
+Register map     ``ID`` reads 0x4658_4302; ``STATUS`` bit 4 ``saturated``
+                 (read only), the flag of the set that is draining or was
+                 drained last (*Markethill-FXC interface*, section
+                 Saturation flags)
+Scan chains      43 flops more: chains 0 to 3 hold 1,555, 1,551, 1,550 and
+                 1,539 flops, chains 4 to 8 are unchanged
+Timing views     to be written again from the ECO's routed database
+================ ===========================================================
+
+The ECO's database is not routed yet (runs/saturation-eco.rst), so release
+1.1 has no hand-off set, views or figures of its own. The figures below are
+release 1.0's.
+
 Block and hand-off set
 ----------------------
 

@@ -65,6 +65,9 @@ SAT_OBJECTS = $(FXC_WORK)/objects/asap7/fxc/$(SAT_VARIANT)
 SAT_BASE_ODB ?= $(FXC_HANDOFF)/6_final.odb
 SAT_CHANGED = access_rdata[0]$$* access_rdata[1]$$* access_rdata[4]$$*
 SAT_CORES = 8
+# Pins that the router reported without an access point (DRT-1231) at the end of the first pass of
+# an earlier ECO run; their cells' nets and their neighbours' lose their wires before routing.
+SAT_FREE_PINS = u_fft.exponent_imag\[1\]\[3\]$$$$_DFF_P_/SE
 SAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
 
 .PHONY: sat-plan sat-eco
@@ -81,7 +84,7 @@ sat-eco: sat-plan
 	$(FXC_FLOW) FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(SAT_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/fxc/saturation/eco.tcl RUN_LOG_NAME_STEM=6_0_sat \
 		FXC_SAT_ODB=$(abspath $(SAT_BASE_ODB)) FXC_SAT_PLAN=$(abspath $(SAT_OBJECTS)/sat_plan.tcl) \
-		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt)
+		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt) FXC_SAT_FREE_PINS='$(SAT_FREE_PINS)'
 	test -s $(SAT_RESULTS)/6_0_sat.odb
 
 # REPAIR, FINISHING AND VIEWS OF THE ECO

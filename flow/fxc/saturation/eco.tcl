@@ -82,7 +82,7 @@ foreach item $sat_changed {
   lassign $item name pin value
   set iterm [[$block findInst $name] findITerm $pin]
   set old [$iterm getNet]
-  sat_touch $old
+  sat_cut $old
   $iterm disconnect
   $iterm connect [$block findNet $value]
   incr swept [sat_sweep $old]

@@ -1,5 +1,6 @@
 # BOOKKEEPING
 set ::sat_touched [dict create]
+set ::sat_cut [dict create]
 set ::sat_removed_fillers {}
 set ::sat_swept {}
 
@@ -7,6 +8,19 @@ proc sat_touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
     dict set ::sat_touched [$net getName] $net
   }
+}
+
+# A net that loses a pin keeps no wire, since its old wire still reaches that pin. A net that only
+# gains pins keeps its wires, and the router joins the new pins to them.
+proc sat_cut {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    sat_touch $net
+    dict set ::sat_cut [$net getName] $net
+  }
+}
+
+proc sat_env_list {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : {}}]
 }
 
 proc sat_cell_count {} {
@@ -72,11 +86,13 @@ proc sat_sweep {net} {
     }
     puts "ECO: swept [$driver getName] ([$master getName])"
     lappend ::sat_swept [$driver getName]
+    set ::sat_touched [dict remove $::sat_touched [$net getName]]
+    set ::sat_cut [dict remove $::sat_cut [$net getName]]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     incr count
     foreach other $inputs {
-      sat_touch $other
+      sat_cut $other
       lappend queue $other
     }
   }
@@ -261,6 +277,7 @@ proc sat_scan {registers chains_in chains_out} {
       set output [odb::dbNet_create $block "scan_[$inst getName]"]
       [$inst findITerm QN] connect $output
     }
+    sat_cut $input
     [$next findITerm SI] disconnect
     [$next findITerm SI] connect $output
     sat_touch $output
@@ -336,7 +353,8 @@ proc fxc_eco_pin_net {pin} {
 }
 
 # ROUTING OF THE TOUCHED NETS
-# Every net of a new cell, and every net whose pins changed, loses its wires.
+# Every net of a new cell, and every net whose pins changed, is routed; the nets that lost a pin
+# lose their wires first.
 proc sat_unroute {insts} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
@@ -345,7 +363,7 @@ proc sat_unroute {insts} {
     }
   }
   set destroyed 0
-  dict for {name net} $::sat_touched {
+  dict for {name net} $::sat_cut {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -358,7 +376,14 @@ proc sat_unroute {insts} {
 proc sat_route {insts round} {
   set destroyed [sat_unroute $insts]
   puts "ECO round $round: [dict size $::sat_touched] nets to route, $destroyed more lose their wires"
-  sat_pin_access
+  # Pins that an earlier run of the router reported without an access point (DRT-1231) are freed
+  # before routing, since the router reports them only at the end of its first pass.
+  foreach pin [sat_env_list FXC_SAT_FREE_PINS] {
+    set split [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "ECO: no cell for $pin in FXC_SAT_FREE_PINS" }
+    sat_free_pin [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  }
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_$round.rpt
   # The global router has guides for every net, and the detailed router routes every net that has
   # guides, so only the nets to route keep theirs; the others keep their wires as they are.
@@ -491,6 +516,7 @@ proc sat_hold_cells {pins target} {
       if {$driver eq "" || [[$driver getMaster] getName] ne "HB4xp67_ASAP7_75t_L"} {
         error "ECO: no delay cell in front of $name"
       }
+      sat_cut [[$driver findITerm A] getNet]
       lappend added $driver
       sat_touch [[sta::sta_to_db_pin $pin] getNet]
       puts [format "ECO: %s hold %.2f ps, delay cell %s added" $name $slack $buffer]
