@@ -128,7 +128,7 @@ and fails on a chain without one.
 Later dry runs
 --------------
 
-Four more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
+Five more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
 every step, the first three with a flow run and sign-off runs of other work on the
 machine at the same time (at 44b802b, a detailed route on twelve threads):
 
@@ -139,6 +139,7 @@ b8651c7   12    12 pass  1,373 s     flow_place 1,296 s, then fxc early
 5fe8f3b   12    12 pass  1,684 s     flow_place 1,590 s, then fxc early
 44b802b   12    12 pass  1,275 s     flow_place 1,198 s, then fxc early
 6b84b9f   12    12 pass  2,044 s     flow_place 1,912 s, then fxc early
+5bbedb4   14    14 pass  1,830 s     flow_place 1,713 s, then fxc early
 ========= ===== ======== =========== ====================================
 
 The dry run at 6b84b9f, the commit of release 1.0, ran alone on the machine
@@ -146,6 +147,13 @@ of round 9 (fifteen cores at 2.0 GHz), whose flow stages take 1.3 to 2.1
 times as long as round 8's (runs/round-9.rst).
 
 The twelfth step is the planted bench error (bench_exit, 161 to 164 s).
+
+From 5bbedb4 on, CI has two more steps in a fifth lane: ``sat_vectors`` (the
+patched copy of release 1.1 written by ``make sat-tree``, its vectors
+written again and its model's tests, 14 s) and ``signoff_sat_function``
+(lock, design, bench, mutants and coverage of that copy, 423 s). The dry run
+at 5bbedb4 ran at a lower priority beside the ECO's detailed route on eight
+threads, on the machine of round 9.
 
 Not checked
 -----------

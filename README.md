@@ -138,8 +138,9 @@ with every own check passing and its faults caught, and its release run
 hold on every path between the copies, on the models and by flat timing, in
 both modes with either copy 30 ps early or late. CI runs its independent
 steps side by side: 21 to 28 minutes for twelve steps on a loaded machine
-at commits b8651c7, 5fe8f3b and 44b802b, and 34 minutes on the slower
-machine of round 9 at 6b84b9f, the commit of release 1.0 (runs/ci.rst).
+at commits b8651c7, 5fe8f3b and 44b802b, 34 minutes on the slower
+machine of round 9 at 6b84b9f, the commit of release 1.0, and 31 minutes for
+fourteen steps, release 1.1's patched copy included, at 5bbedb4 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
 - Release 1.1 is not released: its ECO database is not routed yet, so it has
