@@ -19,8 +19,10 @@ proc sat_cut {net} {
   }
 }
 
+# Names keep their escaped brackets, so the variable is split on spaces and not read as a list.
 proc sat_env_list {name} {
-  return [expr {[info exists ::env($name)] ? $::env($name) : {}}]
+  if {![info exists ::env($name)]} { return {} }
+  return [lsearch -all -inline -not [split $::env($name) " "] {}]
 }
 
 proc sat_cell_count {} {
