@@ -271,11 +271,15 @@ change was made. The plan was corrected for each finding below.
        listed; goals fixed from the patch alone are exceeded by the
        router's neighbours, repeaters and hold cells.
      - medium
-     - Filler is removed only under new cells and listed under ``except``
-       with that reason; cells moved stays 0; cells added and nets rerouted
-       have goals set from the patch with a stated allowance.
-     - The saturation configuration's ``frozen`` and ``goals`` checks
-       (runs/saturation-eco.rst)
+     - Filler is removed only under new cells; cells moved stays 0; cells
+       added and nets rerouted have goals set from the patch with a stated
+       allowance. Sign-off's frozen check leaves physical-only cells out
+       (seen on the unrouted ECO database: 1,697 removed filler cells count
+       neither as removed nor as moved), so ``except`` holds the 115 swept
+       cells and the 43 new clock-tree sinks, with their reason.
+     - The saturation configuration's ``frozen`` check passes on the
+       unrouted ECO database, and its goals stand set from the patch; the
+       whole run waits for the ECO's routing (runs/saturation-eco.rst)
    * - CR-4
      - A soft clear arrives while a clipping zoomed burst is in the
        read-modify-write pipeline: the banks end empty but the flag reads 1,
@@ -299,9 +303,10 @@ change was made. The plan was corrected for each finding below.
        pipelined to the register file (3 cycles from the clipped write to
        the flag). The ECO may add repeaters and hold cells, counted in its
        goals.
-     - The saturation configuration's ``slack`` and ``electrical`` checks,
-       and the scan shift simulation on the ECO database
-       (runs/saturation-eco.rst)
+     - Hold at the new inputs is held to the flow's margin with 61 delay
+       cells before routing. The saturation configuration's ``slack`` and
+       ``electrical`` checks and the scan shift simulation on the ECO
+       database wait for the ECO's routing (runs/saturation-eco.rst)
 
 Thin margins
 ------------
