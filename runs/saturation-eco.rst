@@ -106,17 +106,63 @@ Routing is where the stage stands. What was seen, in order:
 1. The global router's incremental start, on a database read from disk,
    gives every net guides, and the detailed router routes every net that
    has guides. Its track assignment took 322,216 vertical wires, the whole
-   design; the first runs were stopped.
-2. With the guides of the 68,361 untouched nets cleared, track assignment
-   takes 23,106 vertical wires, those of the 3,110 nets that the ECO
-   touched. The first optimization pass still ran at about 10% in 5
-   minutes on eight threads.
-3. In every run the first pass reported ``[ERROR DRT-1231] Pin
-   u_fft.exponent_imag[1][3]$_DFF_P_/SE does not have access point``, a
-   pin of an old register on a scan-enable net that a new register joined.
-   The pin access run before routing (``pin_access``) finds an access point
-   for every pin of the touched nets (``#stdCellPinNoAp = 0``), and no new
-   cell lies within 3 um of that register.
+   design; those runs were stopped.
+2. With the guides of the untouched nets cleared, track assignment takes
+   about 20,000 vertical wires, those of the nets that the ECO touched.
+3. Every run so far reported ``[ERROR DRT-1231] Pin
+   u_fft.exponent_imag[1][3]$_DFF_P_/SE does not have access point`` at the
+   start of the first pass, a pin of an old register on an old
+   scan-enable net. The router's own pin access (``pin_access``, run
+   before routing) finds an access point for every pin
+   (``#stdCellPinNoAp = 0``), and no new cell lies within 3 um of that
+   register. A call of ``pin_access`` also leaves the database without a
+   wire (69,875 wired nets before, 0 after), so the stage no longer calls
+   it.
+4. The last run (from commit 5bbedb4 with cd93640) keeps the wires of the
+   nets that only gain pins, destroys those of the 1,417 nets that lose a
+   pin or a cell, and frees the reported pin before routing: its cell's
+   nets and those of the 16 cells beside it lose their wires too. It routes
+   2,995 nets with 68,338 left alone, and DRT-1231 is gone.
+
+Its first pass, on eight threads, against round 9's full route (twelve
+threads, runs/round-9.rst):
+
+============================ ================= ================
+Figure after the first pass  ECO route          Round 9, full
+============================ ================= ================
+Violations                   7,479             23,666
+Wire length                  484,457 um        470,968 um (final)
+Time                         44 min 20 s       26 min 38 s
+============================ ================= ================
+
+::
+
+   [INFO DRT-0199]   Number of violations = 7479.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      351    824      0    295      0     58      0     19      0     15      0      0
+   Short                0   1119     46    729      4    305     16     55      0    114     21      0
+   eolKeepOut           0   1101      0    373      0    257      0     18      0     45      0      0
+
+The wire length grows by the new nets' share and the router kept the other
+nets' wires, so the design was not routed again; but the touched nets meet
+the kept wires in 7,479 places, mostly shorts and spacing on M2 and M3,
+and every pass covers the whole die, so a pass takes longer than a pass of
+the full route. The pass times make the stage as long as a full route of
+the block, which the requirements do not allow for an ECO of this size.
+
+Next
+----
+
+- Read the first pass's violation boxes against the new cells' places: the
+  1,474 new gates, most of them the copied carry logic of the bank additions
+  beside the northern banks, sit in single filler gaps between routed cells,
+  one site of padding apart.
+- Spread the new cells over wider filler runs (more padding, or a bound on
+  new cells per row segment), so that their pins and the new nets find free
+  tracks among the kept wires.
+- Route the touched nets in a scratch session with every other net held as
+  special wiring and splice the result back (the sign-off command's notes
+  on ECOs), which keeps each router pass to the touched nets' area.
 
 What was not run
 ----------------

@@ -65,7 +65,7 @@ copy of release 1.0's hand-off database. Its own sign-off configuration is
 signoff/fxc_saturation.toml (the locked `fxc` limits, a `[frozen]` table and
 the ECO's goals), and signoff/fxc_pair_saturation.toml is the pair on its
 views. The state, from working runs on round 9's build at commits 9199af4 to
-86c855d (runs/saturation-eco.rst):
+cd93640 (runs/saturation-eco.rst):
 
 - Done: the patched specification, model, vectors, bench and RTL. The
   patched copy passes sign-off's lock, design, bench, coverage and mutants
@@ -77,13 +77,14 @@ views. The state, from working runs on round 9's build at commits 9199af4 to
   dead cells, clock and scan joins, and 61 hold cells. On the unrouted ECO
   database, sign-off's `equiv` (against the patched synthesis), `structure`,
   `gatesim` and `frozen` checks pass.
-- Open: the ECO's detailed routing. Incremental routing of only the touched
-  nets was not reached in this work: the router first routed the whole
-  design, and with the other nets' guides cleared it reports a pin without
-  an access point (DRT-1231) that its own pin access does not show. Until
-  it routes, the swap ECO, finishing, the configuration's whole sign-off
-  run, the own checks on the ECO database, its views, the pair on them, a
-  clean `make signoff` and `signoff run --release` of 1.1 were not run.
+- Open: the ECO's detailed routing. The router now routes only the 2,995
+  touched nets and keeps every other wire (wire length 484,457 um after the
+  first pass against round 9's 470,968 um), but its first pass left 7,479
+  violations where the new nets meet the kept wires, and a pass takes 44
+  minutes on eight threads. Until it routes clean, the swap ECO, finishing,
+  the configuration's whole sign-off run, the own checks on the ECO
+  database, its views, the pair on them, a clean `make signoff` and
+  `signoff run --release` of 1.1 were not run.
 
 ## Targets and results
 
