@@ -153,10 +153,11 @@ the block, which the requirements do not allow for an ECO of this size.
 Next
 ----
 
-- Read the first pass's violation boxes against the new cells' places: the
-  1,474 new gates, most of them the copied carry logic of the bank additions
-  beside the northern banks, sit in single filler gaps between routed cells,
-  one site of padding apart.
+- Read the first pass's violation boxes against the new cells' places. The
+  placement pulls each cone to the mean of its registers, so the copied
+  carry logic of the bank additions crowds beside the northern banks: the
+  1,578 new cells fall in 82 tiles of 10 x 10 um, and the densest holds 111
+  of them (x 30 to 40 um, y 100 to 110 um), with 97 and 88 in the next two.
 - Spread the new cells over wider filler runs (more padding, or a bound on
   new cells per row segment), so that their pins and the new nets find free
   tracks among the kept wires.
