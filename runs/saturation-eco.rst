@@ -124,16 +124,19 @@ Routing is where the stage stands. What was seen, in order:
    nets and those of the 16 cells beside it lose their wires too. It routes
    2,995 nets with 68,338 left alone, and DRT-1231 is gone.
 
-Its first pass, on eight threads, against round 9's full route (twelve
-threads, runs/round-9.rst):
+Its passes on eight threads, against round 9's full route (twelve threads,
+runs/round-9.rst):
 
-============================ ================= ================
-Figure after the first pass  ECO route          Round 9, full
-============================ ================= ================
-Violations                   7,479             23,666
-Wire length                  484,457 um        470,968 um (final)
-Time                         44 min 20 s       26 min 38 s
-============================ ================= ================
+============ ======================== ===============================
+Pass         ECO route                Round 9, full route
+============ ======================== ===============================
+0            7,479 violations, 44 min 23,666 violations, 27 min
+1            1,728 violations, 45 min 2,893 violations, 45 min
+2 to 7                                1,891, 71, 10, 10, 2 and 0
+============ ======================== ===============================
+
+Wire length after pass 0 is 484,457 um and after pass 1 484,096 um,
+against 470,968 um for the whole of round 9.
 
 ::
 
@@ -144,11 +147,14 @@ Time                         44 min 20 s       26 min 38 s
    eolKeepOut           0   1101      0    373      0    257      0     18      0     45      0      0
 
 The wire length grows by the new nets' share and the router kept the other
-nets' wires, so the design was not routed again; but the touched nets meet
-the kept wires in 7,479 places, mostly shorts and spacing on M2 and M3,
-and every pass covers the whole die, so a pass takes longer than a pass of
-the full route. The pass times make the stage as long as a full route of
-the block, which the requirements do not allow for an ECO of this size.
+nets' wires, so the design was not routed again. But the touched nets meet
+the kept wires in 7,479 places after the first pass, mostly shorts and
+spacing on M2 and M3, and every pass covers the whole die, so a pass takes as
+long as a pass of the full route. After pass 1, 347 of the 1,728 are M1
+spacing, which the router had not reduced (351 after pass 0). If the route
+converges like round 9's, it needs about as many passes, so the stage is as
+long as a full route of the block, which is not what an ECO of this size
+may cost.
 
 Next
 ----
