@@ -52,7 +52,7 @@ G8    global route (25)  +33.0     0           +11.0  0          n/a   19,672   
 R7    routed (25)        -1.3      -1.3        +4.5   0          0     n/r           runs/round-9.rst
 E6    swap ECO (26)      +11.5     0           +4.5   0          0     10,634 (18)   runs/round-9.rst
 P6    pair to GDS (27)   -18.5     0           -170.1 0          0     n/r           runs/round-9.rst
-S1    ECO route (28)     n/r       n/r         n/r    n/r        7,479 n/r           runs/saturation-eco.rst
+S1    ECO route (28)     n/r       n/r         n/r    n/r        1,728 n/r           runs/saturation-eco.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -144,8 +144,9 @@ passed, every failure under a 'tool:' row. Both figures are outer ports'.
 
 \(28) Release 1.1's functional ECO on round 9's hand-off database: 1,578
 new cells placed in filler, the 2,995 touched nets routed and every other
-wire kept. DRC is the count after the router's first pass; the route had
-not ended when this record was written, so no timing was read.
+wire kept. DRC is the count after the router's second pass (7,479 after
+the first); the third stopped on DRT-1231, the stage ended without a
+database, and no timing was read.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

@@ -138,6 +138,16 @@ Pass         ECO route                Round 9, full route
 Wire length after pass 0 is 484,457 um and after pass 1 484,096 um,
 against 470,968 um for the whole of round 9.
 
+Pass 2 reported ``[ERROR DRT-1231] Pin active_channel[53]$_SDFF_PN0_/D does
+not have access point``, again a pin of an old register, and the router
+stopped with it after the pass (18 min 51 s for the call). The stage freed
+that pin (the nets of 24 cells around it lost their wires), marked their
+nets for the global router and called the router again in the same session.
+That call ran passes 0 to 64 on 25,728 um of wire in 12 min 36 s, ended with
+the same 1,728 violations, and left nets unrouted; the stage stopped with
+``ECO: routing left unrouted nets`` after 2 h 12 min, and no database was
+written.
+
 ::
 
    [INFO DRT-0199]   Number of violations = 7479.
@@ -167,6 +177,10 @@ Next
 - Spread the new cells over wider filler runs (more padding, or a bound on
   new cells per row segment), so that their pins and the new nets find free
   tracks among the kept wires.
+- Find why the router reports pins of old registers without an access
+  point (two so far, one a pass) while its own pin access finds one for
+  every pin, and free such pins in a new router session rather than a
+  second call in the same one.
 - Route the touched nets in a scratch session with every other net held as
   special wiring and splice the result back (the sign-off command's notes
   on ECOs), which keeps each router pass to the touched nets' area.

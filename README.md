@@ -79,9 +79,11 @@ cd93640 (runs/saturation-eco.rst):
   `gatesim` and `frozen` checks pass.
 - Open: the ECO's detailed routing. The router now routes only the 2,995
   touched nets and keeps every other wire (wire length 484,457 um after the
-  first pass against round 9's 470,968 um), but its first pass left 7,479
-  violations where the new nets meet the kept wires, and a pass takes 44
-  minutes on eight threads. Until it routes clean, the swap ECO, finishing,
+  first pass against round 9's 470,968 um), but its passes left 7,479 and
+  then 1,728 violations where the new nets meet the kept wires, a pass takes
+  45 minutes on eight threads, and in its third pass it reported a pin of an
+  old register without an access point (DRT-1231); the retry in the same
+  session left nets unrouted and the stage stopped without a database. Until it routes clean, the swap ECO, finishing,
   the configuration's whole sign-off run, the own checks on the ECO
   database, its views, the pair on them, a clean `make signoff` and
   `signoff run --release` of 1.1 were not run.
