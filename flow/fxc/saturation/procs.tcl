@@ -435,31 +435,6 @@ proc sat_free_pin {iterm} {
   return $freed
 }
 
-# PIN ACCESS
-# Every pin of a net to route needs an access point. The kept wires of other nets can leave a pin
-# of an old cell without one (DRT-1231, which stops the router only at the end of a pass), so the
-# nets of that cell and of the cells beside it lose their wires too, and access is computed again.
-proc sat_pin_access {} {
-  set block [ord::get_db_block]
-  set args {}
-  append_env_var args dbProcessNode -db_process_node 1
-  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  for {set round 1} {$round <= 3} {incr round} {
-    log_cmd pin_access {*}$args
-    set blocked {}
-    dict for {name net} $::sat_touched {
-      foreach iterm [$net getITerms] {
-        if {![llength [$iterm getPrefAccessPoints]]} { lappend blocked $iterm }
-      }
-    }
-    puts "ECO pin access $round: [llength $blocked] pins without an access point"
-    if {![llength $blocked]} return
-    foreach iterm $blocked { sat_free_pin $iterm }
-  }
-  error "ECO: pins without an access point remain after three rounds"
-}
-
 # EXTRACTION
 proc fxc_eco_extract {spef} {
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
