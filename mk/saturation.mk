@@ -65,9 +65,9 @@ SAT_OBJECTS = $(FXC_WORK)/objects/asap7/fxc/$(SAT_VARIANT)
 SAT_BASE_ODB ?= $(FXC_HANDOFF)/6_final.odb
 SAT_CHANGED = access_rdata[0]$$* access_rdata[1]$$* access_rdata[4]$$*
 SAT_CORES = 8
-# Pins that the router reported without an access point (DRT-1231) at the end of the first pass of
-# an earlier ECO run; their cells' nets and their neighbours' lose their wires before routing.
-SAT_FREE_PINS = u_fft.exponent_imag\[1\]\[3\]$$$$_DFF_P_/SE
+# Pins that the router reports without an access point (DRT-1231) can be listed here: their cells'
+# nets and their neighbours' then lose their wires before routing. None is listed.
+SAT_FREE_PINS ?=
 SAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
 
 .PHONY: sat-plan sat-eco
@@ -187,3 +187,21 @@ print('reason = "the cells that fed only the old next state of the three changed
       'and the new registers are new clock-tree sinks"')
 endef
 export SAT_FROZEN_TABLE
+
+# ROUTER PROBE
+# The flow's example design is routed and given a small ECO, which the detailed router routes once
+# with every net's guides and once with only the changed nets' (flow/fxc/saturation/probe).
+PROBE_WORK = build/probe
+PROBE_RESULTS = $(PROBE_WORK)/results/asap7/gcd/base
+
+.PHONY: sat-router-probe
+sat-router-probe:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+		WORK_HOME=$(abspath $(PROBE_WORK)) NUM_CORES=2 route
+	for variant in keep clear; do \
+		VARIANT=$$variant FLOW_HOME=$(FLOW_HOME) PROBE_RESULTS=$(abspath $(PROBE_RESULTS)) PROBE_WORK=$(abspath $(PROBE_WORK)) \
+			openroad -exit flow/fxc/saturation/probe/router_probe.tcl > $(PROBE_WORK)/probe_$$variant.log 2>&1 || exit 1; \
+		grep -E "DRT-0199|probe $$variant" $(PROBE_WORK)/probe_$$variant.log | tail -2; \
+		python3 flow/fxc/saturation/probe/probe_compare.py $(PROBE_WORK)/before_$$variant.def \
+			$(PROBE_WORK)/after_$$variant.def $$variant || exit 1; \
+	done

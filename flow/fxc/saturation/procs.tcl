@@ -364,8 +364,9 @@ proc sat_unroute {insts} {
       if {$net ne "NULL" && ![$net isSpecial]} { sat_touch $net }
     }
   }
+  # Every net whose pins changed loses its wires and is routed again from its guides.
   set destroyed 0
-  dict for {name net} $::sat_cut {
+  dict for {name net} $::sat_touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -386,16 +387,10 @@ proc sat_route {insts round} {
     if {$inst eq "NULL"} { error "ECO: no cell for $pin in FXC_SAT_FREE_PINS" }
     sat_free_pin [$inst findITerm [string range $pin [expr {$split + 1}] end]]
   }
+  # Every net keeps its guides. The detailed router keeps the wires of nets that are already
+  # routed and routes the others, and it may rip up and reroute a neighbour where a new wire needs
+  # its track; without guides a neighbour cannot move, and the new wires short to it.
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_$round.rpt
-  # The global router has guides for every net, and the detailed router routes every net that has
-  # guides, so only the nets to route keep theirs; the others keep their wires as they are.
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $::sat_touched [$net getName]]} continue
-    $net clearGuides
-    incr cleared
-  }
-  puts "ECO round $round: guides of $cleared untouched nets cleared"
   sat_detailed_route $::env(REPORTS_DIR)/6_0_sat_drc_$round.rpt
 }
 
