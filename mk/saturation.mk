@@ -70,7 +70,7 @@ SAT_CORES = 8
 SAT_FREE_PINS ?=
 SAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
 
-.PHONY: sat-plan sat-eco
+.PHONY: sat-plan sat-eco sat-route
 sat-plan: $(SAT_SYNTH_NETLIST)
 	mkdir -p $(SAT_OBJECTS)
 	openroad -python -exit flow/fxc/saturation/instances.py $(SAT_BASE_ODB) $(SAT_OBJECTS)/sat_instances.txt
@@ -79,12 +79,31 @@ sat-plan: $(SAT_SYNTH_NETLIST)
 		--changed $(foreach name,$(SAT_CHANGED),'$(name)') \
 		--plan $(SAT_OBJECTS)/sat_plan.json --tcl $(SAT_OBJECTS)/sat_plan.tcl
 
+# eco.tcl builds, places and globally routes the change and saves 6_0_sat_grt.odb; route.tcl routes
+# it in detail. A pin that the router finds without an access point stops it (DRT-1231): route.tcl
+# records the pin, and the next attempt frees it before routing.
+SAT_FREE_FILE = $(SAT_OBJECTS)/sat_free_pins.txt
+SAT_ROUTE_ATTEMPTS = 1 2 3 4
+
 sat-eco: sat-plan
-	rm -f $(addprefix $(SAT_RESULTS)/,6_0_sat.odb 6_0_sat.spef)
+	rm -f $(addprefix $(SAT_RESULTS)/,6_0_sat_grt.odb 6_0_sat.odb 6_0_sat.spef) $(SAT_FREE_FILE)
 	$(FXC_FLOW) FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(SAT_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/fxc/saturation/eco.tcl RUN_LOG_NAME_STEM=6_0_sat \
 		FXC_SAT_ODB=$(abspath $(SAT_BASE_ODB)) FXC_SAT_PLAN=$(abspath $(SAT_OBJECTS)/sat_plan.tcl) \
-		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt) FXC_SAT_FREE_PINS='$(SAT_FREE_PINS)'
+		FXC_SAT_CHAINS=$(abspath $(FXC_RESULTS)/scan_chains.txt)
+	test -s $(SAT_RESULTS)/6_0_sat_grt.odb
+	$(MAKE) --no-print-directory sat-route
+
+sat-route:
+	rm -f $(addprefix $(SAT_RESULTS)/,6_0_sat.odb 6_0_sat.spef)
+	touch $(SAT_FREE_FILE)
+	for attempt in $(SAT_ROUTE_ATTEMPTS); do \
+		pins=$$(wc -l < $(SAT_FREE_FILE)); \
+		$(FXC_FLOW) FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(SAT_CORES) run \
+			RUN_SCRIPT=$(CURDIR)/flow/fxc/saturation/route.tcl RUN_LOG_NAME_STEM=6_0_sat_route_$$attempt \
+			FXC_SAT_FREE_FILE=$(abspath $(SAT_FREE_FILE)) FXC_SAT_FREE_PINS='$(SAT_FREE_PINS)' && break; \
+		test $$(wc -l < $(SAT_FREE_FILE)) -gt $$pins || exit 1; \
+	done
 	test -s $(SAT_RESULTS)/6_0_sat.odb
 
 # REPAIR, FINISHING AND VIEWS OF THE ECO

@@ -133,9 +133,10 @@ lappend new_insts {*}$repaired
 check_placement -verbose
 global_connect
 
-# ROUTING
-# Nets whose pins changed lose their wires; every other wire stays as routed.
-sat_route $new_insts 1
+# GLOBAL ROUTE
+# Nets whose pins changed lose their wires and get new guides; every other net keeps its wires and
+# its guides. The database is saved here, and route.tcl routes it in a session of its own.
+sat_prepare_route $new_insts
 
 # RESULT
 set added [expr {[sat_cell_count] - $start_cells}]
@@ -147,7 +148,8 @@ close $out
 set out [open $::env(RESULTS_DIR)/sat_removed_fillers.txt w]
 puts $out [join $::sat_removed_fillers \n]
 close $out
-fxc_eco_extract $::env(RESULTS_DIR)/6_0_sat.spef
-fxc_eco_timing "after the ECO"
-log_cmd write_db $::env(RESULTS_DIR)/6_0_sat.odb
+set out [open $::env(RESULTS_DIR)/sat_touched.txt w]
+puts $out [join [lsort [dict keys $::sat_touched]] \n]
+close $out
+log_cmd write_db $::env(RESULTS_DIR)/6_0_sat_grt.odb
 puts [format "ECO run time: %d s" [expr {[clock seconds] - $start_time}]]

@@ -34,6 +34,9 @@ def main():
     parser.add_argument("--layout", required=True, help="rows, filler and new cells from the database")
     parser.add_argument("--tcl", required=True, help="placement commands")
     parser.add_argument("--pad", type=int, default=1, help="free sites on each side of a new cell")
+    parser.add_argument("--bin", type=float, default=5.0, help="side of a density bin, um")
+    parser.add_argument("--bin-cap", type=float, default=0.06,
+                        help="largest share of a bin's area that new cells may take")
     args = parser.parse_args()
     layout = json.load(open(args.layout))
 
@@ -62,6 +65,32 @@ def main():
     links = layout["links"]
     position = targets(cells, anchors, links)
 
+    # New cells are spread: each density bin takes new cells up to a share of its area, so that
+    # their pins and nets find free tracks among the kept wires.
+    dbu = layout["dbu"]
+    bin_size = args.bin * dbu
+    bin_cap = args.bin_cap * bin_size * bin_size
+    bin_used = {}
+    heights = {y: rows[y]["height"] for y in rows}
+
+    def bin_of(x, y, width):
+        return (int((x + width / 2) // bin_size), int((y + heights[y] / 2) // bin_size))
+
+    def snap(x, low, high):
+        x = min(max(x, low), high)
+        x = low + round((x - low) / site) * site
+        return min(x, high - (high - low) % site)
+
+    def slot_in_run(want, low, high, width, y):
+        """The place nearest want in the run whose bin has room, or None."""
+        steps = int((high - low) // (bin_size / 2)) + 1
+        for step in range(steps + 1):
+            for sign in ((1,) if step == 0 else (-1, 1)):
+                x = snap(want + sign * step * bin_size / 2, low, high)
+                if bin_used.get(bin_of(x, y, width), 0) + width * heights[y] <= bin_cap:
+                    return x
+        return None
+
     placed = {}
     order = sorted(cells, key=lambda name: (-cells[name], name))
     for name in order:
@@ -80,9 +109,9 @@ def main():
                     high = run[1] - args.pad * site - width
                     if high < low:
                         continue
-                    x = min(max(tx - width / 2, low), high)
-                    x = low + round((x - low) / site) * site
-                    x = min(x, high - (high - low) % site)
+                    x = slot_in_run(tx - width / 2, low, high, width, y)
+                    if x is None:
+                        continue
                     cost = math.hypot(x + width / 2 - tx, y + rows[y]["height"] / 2 - ty)
                     if best is None or cost < best[0]:
                         best = (cost, y, x, run)
@@ -96,6 +125,8 @@ def main():
             free[y].append([x + width, run[1]])
         free[y].sort()
         placed[name] = (x, y, rows[y]["orient"])
+        key = bin_of(x, y, width)
+        bin_used[key] = bin_used.get(key, 0) + width * heights[y]
 
     # Fillers under a new cell go, and the gaps beside it are filled again.
     removed = []
@@ -133,9 +164,10 @@ def main():
         out.write("}\n")
     distances = sorted(math.hypot(placed[n][0] + cells[n] / 2 - position[n][0],
                                   placed[n][1] - position[n][1]) for n in placed)
+    fullest = max(bin_used.values()) / (bin_size * bin_size)
     print(f"place: {len(placed)} cells in filler, {len(removed)} fillers removed, {len(added)} added; "
           f"distance to target median {distances[len(distances) // 2] / layout['dbu']:.2f} um, "
-          f"largest {distances[-1] / layout['dbu']:.2f} um")
+          f"largest {distances[-1] / layout['dbu']:.2f} um; fullest {args.bin:g} um bin {100 * fullest:.1f}% new cells")
 
 
 if __name__ == "__main__":

@@ -376,22 +376,13 @@ proc sat_unroute {insts} {
   return $destroyed
 }
 
-proc sat_route {insts round} {
+proc sat_prepare_route {insts} {
   set destroyed [sat_unroute $insts]
-  puts "ECO round $round: [dict size $::sat_touched] nets to route, $destroyed more lose their wires"
-  # Pins that an earlier run of the router reported without an access point (DRT-1231) are freed
-  # before routing, since the router reports them only at the end of its first pass.
-  foreach pin [sat_env_list FXC_SAT_FREE_PINS] {
-    set split [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} { error "ECO: no cell for $pin in FXC_SAT_FREE_PINS" }
-    sat_free_pin [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-  }
+  puts "ECO: [dict size $::sat_touched] nets to route, $destroyed more lose their wires"
   # Every net keeps its guides. The detailed router keeps the wires of nets that are already
   # routed and routes the others, and it may rip up and reroute a neighbour where a new wire needs
   # its track; without guides a neighbour cannot move, and the new wires short to it.
-  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat_$round.rpt
-  sat_detailed_route $::env(REPORTS_DIR)/6_0_sat_drc_$round.rpt
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_sat.rpt
 }
 
 # A pin without an access point loses the wires of its cell's nets and of the cells beside it.
@@ -410,24 +401,19 @@ proc sat_free_pin {iterm} {
       lappend neighbours $other
     }
   }
+  set nets 0
   foreach other $neighbours {
     foreach other_iterm [$other getITerms] {
       set net [$other_iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
-      sat_touch $net
       set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+      }
     }
   }
-  puts "ECO: [$inst getName]/[[$iterm getMTerm] getName] has no access point; the nets of [llength $neighbours] cells around it lose their wires"
-  set freed {}
-  foreach other $neighbours {
-    foreach other_iterm [$other getITerms] {
-      set net [$other_iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { lappend freed $other_iterm }
-    }
-  }
-  return $freed
+  puts "ECO: [$inst getName]/[[$iterm getMTerm] getName]: $nets nets of [llength $neighbours] cells around it lose their wires"
 }
 
 # EXTRACTION
@@ -515,32 +501,30 @@ proc sat_detailed_route {drc_report} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      log_cmd detailed_route -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/sat_maze.log \
-        -verbose 1 {*}$route_args
-    } message]
-    set route_messages [utl::teeStringEnd]
-    if {!$failed} break
+  # For a look at the violations after the first passes, FXC_SAT_ROUTE_END_ITER stops the router
+  # early; the stage then writes the report and stops without a database.
+  append_env_var route_args FXC_SAT_ROUTE_END_ITER -droute_end_iter 1
+  utl::teeStringBegin
+  set failed [catch {
+    log_cmd detailed_route -output_drc $drc_report -output_maze $::env(OBJECTS_DIR)/sat_maze.log \
+      -verbose 1 {*}$route_args
+  } message]
+  set route_messages [utl::teeStringEnd]
+  if {$failed} {
+    # A pin without an access point stops the router. It is recorded, and the next run of the
+    # stage frees it before routing.
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_messages]
-    if {$attempt == 3 || ![llength $pins]} {
-      error $message
+    if {[llength $pins]} {
+      set out [open $::env(FXC_SAT_FREE_FILE) a]
+      foreach {match pin} $pins { puts $out $pin }
+      close $out
+      puts "ECO: the router stopped on pins without an access point; they are recorded in $::env(FXC_SAT_FREE_FILE)"
+      exit 3
     }
-    # The freed nets get guides again: reconnecting a pin marks its net for the global router.
-    set freed {}
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-      lappend freed {*}[sat_free_pin [$inst findITerm [string range $pin [expr {$split + 1}] end]]]
-    }
-    global_route -start_incremental
-    foreach iterm $freed {
-      set net [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    global_route -end_incremental
+    error $message
+  }
+  if {[info exists ::env(FXC_SAT_ROUTE_END_ITER)]} {
+    error "ECO: the router was stopped after $::env(FXC_SAT_ROUTE_END_ITER) passes; see $drc_report"
   }
   if {![design_is_routed]} {
     error "ECO: routing left unrouted nets"
