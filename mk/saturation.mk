@@ -217,7 +217,7 @@ PROBE_RESULTS = $(PROBE_WORK)/results/asap7/gcd/base
 sat-router-probe:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
 		WORK_HOME=$(abspath $(PROBE_WORK)) NUM_CORES=2 route
-	for variant in keep clear; do \
+	for variant in keep clear gain; do \
 		VARIANT=$$variant FLOW_HOME=$(FLOW_HOME) PROBE_RESULTS=$(abspath $(PROBE_RESULTS)) PROBE_WORK=$(abspath $(PROBE_WORK)) \
 			openroad -exit flow/fxc/saturation/probe/router_probe.tcl > $(PROBE_WORK)/probe_$$variant.log 2>&1 || exit 1; \
 		grep -E "DRT-0199|probe $$variant" $(PROBE_WORK)/probe_$$variant.log | tail -2; \

@@ -104,9 +104,11 @@ Routing
 Routing is where the stage stands. What was seen, in order:
 
 1. The global router's incremental start, on a database read from disk,
-   gives every net guides, and the detailed router routes every net that
-   has guides. Its track assignment took 322,216 vertical wires, the whole
-   design; those runs were stopped.
+   gives every net guides, and the detailed router's track assignment then
+   took 322,216 vertical wires, the whole design; those runs were stopped,
+   taken as full reroutes. (The router probe below shows that the router
+   keeps the wires of routed nets that have guides, so this reading was
+   wrong.)
 2. With the guides of the untouched nets cleared, track assignment takes
    about 20,000 vertical wires, those of the nets that the ECO touched.
 3. Every run so far reported ``[ERROR DRT-1231] Pin
@@ -165,6 +167,157 @@ spacing, which the router had not reduced (351 after pass 0). If the route
 converges like round 9's, it needs about as many passes, so the stage is as
 long as a full route of the block, which is not what an ECO of this size
 may cost.
+
+Router probe
+------------
+
+Why the kept wires met the new ones so often was found on the flow's example
+design rather than on the block (``make sat-router-probe``,
+flow/fxc/saturation/probe): its routed database gets a buffer in 18 nets,
+the 22 nets whose pins changed lose their wires, and the router runs twice,
+once with the guides of every net and once with only those of the changed
+nets, as the ECO stage had it (variants ``keep`` and ``clear`` of the probe
+script).
+
+=================================== ===================== =====================
+Probe                               Every net's guides    Changed nets' guides
+=================================== ===================== =====================
+Violations at the end               0 (4 passes)          5 (12 passes)
+Router time                         36 s                  337 s
+Nets with other wires than before   22 (the 18 changed    20
+                                    nets and 4 beside
+                                    them)
+=================================== ===================== =====================
+
+A third variant (``gain``) gives 18 routed nets one more pin each, a new
+buffer's input, and keeps their wires: the router connected them, every net
+was routed (``design_is_routed``), no violation was left after 4 passes (47
+s), and 25 nets had other wires than before, the 18 and 7 beside them. The
+stage still destroys the wires of nets that only gain pins; keeping them is
+the next thing to try against the pins without an access point (below),
+which were all on changed scan-enable nets or a changed data net.
+
+With guides, a routed net keeps its wires unless a new wire needs its track,
+and then the router moves it; a net without guides cannot move, so a new
+wire that meets it stays in violation. That is what the block's route showed
+(shorts and spacing on M2 and M3 that the passes did not reduce), and the
+pins that the router reported without an access point were likely pins whose
+every access point a kept, immovable wire covered. Clearing the untouched
+nets' guides was therefore the fault, not the size of the change. The stage
+now keeps every net's guides, destroys the wires of every net whose pins
+changed (also those that only gain pins), and frees no pin ahead of routing.
+
+Base rebuild
+------------
+
+The build folder of round 9 was gone on this machine, so release 1.0 was
+rebuilt first from an empty build folder at commit 49a73b7, whose base files
+(rtl/, tb/, designs/, constraints/, flow/fxc/ outside flow/fxc/saturation/,
+and the make files the base reads) are those of release 1.0; the later
+commits of this record change only the ECO stage and its records.
+
+================================================ ===============================
+Step                                             Result
+================================================ ===============================
+``make handoff`` (placement on 10 threads, the   86 min 8 s; detailed route 47
+rest on 12)                                      min 44 s, 23,666 violations
+                                                 after pass 0 as in round 9; the
+                                                 swap ECO made round 9's one
+                                                 swap (setup -1.29 to +11.50 ps)
+``make views pair-flow``                         13 min 20 s
+``make -k -j3 signoff-pair routed-checks         61 min 48 s, every step passed
+handoff-set``                                    its make target
+``fxc`` sign-off (signoff 1.6d)                  SIGNOFF PASS, 30 checks, record
+                                                 20 of 20: setup +11.50 ps, hold
+                                                 +4.47 ps, 10,633.8 um2,
+                                                 470,968 um, 84.79 mW, 0.553%,
+                                                 round 9's figures
+``fxc_pair`` sign-off (``--record``)             SIGNOFF OPEN, 25 passed; open
+                                                 only under its four 'tool:'
+                                                 rows (ir, parasitics, slack),
+                                                 with round 9's figures
+================================================ ===============================
+
+The pair's 'tool:' rows were tried again with signoff 1.6d (the same version
+as in round 9) and stand as they were.
+
+Routing with every net's guides
+-------------------------------
+
+The runs below used a rebuild of release 1.0 from an empty build folder on
+this machine (section Base rebuild) and the committed ECO stage; the router
+ran on eight threads with nothing else of size beside it unless noted.
+
+=== ================================ ====================== ============================
+Run Stage as committed               Passes                 Result
+=== ================================ ====================== ============================
+12  6a9a318: every net keeps its     pass 0: 25,499         stopped by hand after
+    guides, every changed net loses  violations in 17 min   pass 0
+    its wires; spread placement      51 s (second call of
+                                     the router in the
+                                     session)
+13  the same, route in sessions of   pass 0: 7,114 (19 min, stopped by hand at
+    their own (eco.tcl ends at the   base sign-off beside   pass 2's DRT-1231
+    global route)                    it), pass 1: 1,611
+14  aba581f: kept nets route         attempt 1: pass 0      0 violations, 0 antenna
+    without the tree's non-default   6,067, pass 1 589,     violations; router call
+    rule                             then DRT-1231 on two   21 min 1 s
+                                     more pins; attempt 2:
+                                     6,159, 596, 545, 16, 0
+=== ================================ ====================== ============================
+
+What each run showed:
+
+- Run 12's first call of the router stopped four minutes into pass 0 on
+  DRT-1231 at ``u_fft.exponent_imag[1][3]$_DFF_P_/SE``; the stage freed it
+  and called the router again in the same session, and that call's first
+  pass ended with 25,499 violations, more than round 9's full route. A
+  second call in one session is not a clean start, so the route now runs in
+  a session of its own from 6_0_sat_grt.odb, and a pin that stops it is
+  recorded and freed by the next attempt (``make sat-route``).
+- Run 13's second pass had 1,611 violations, and sorting them by the nets
+  they name (the ECO's list of changed nets, results/.../sat_touched.txt)
+  showed 900 between VDD or VSS and a clock net that the ECO did not touch:
+  516 on M2 and 284 on M1, plus 83 between such a clock net and another
+  kept net. All 331 nets with the tree's non-default rule (double spacing
+  on M1 to M3) are kept nets. The router routes such nets clear of the
+  rails except where a wire enters a pin, but holds a kept wire read from
+  the database to the rule everywhere, and cannot mend what it did not
+  draw. Route.tcl now takes the rule off the kept nets while the router
+  runs and gives it back afterwards; their wires already meet it.
+- Run 14 routed clean. The first attempt met DRT-1231 at the start of pass
+  2 on two more pins of old registers on changed scan-enable nets
+  (``u_drain.g_slot[1].data[52]$_DFF_P_/SE`` and
+  ``g_pair[2].u_accum.merge_data[11]$_DFF_P_/SE``); the second attempt
+  freed all four recorded pins (the nets of 17 to 27 cells around each lose
+  their wires: 3,073 nets routed in all) and converged.
+
+Run 14's second attempt, against round 9's full route (twelve threads,
+runs/round-9.rst) and this machine's rebuild of it (twelve threads):
+
+============ ============================ =================================
+Pass         ECO route (8 threads)        Full route of the base
+============ ============================ =================================
+0            6,159 violations, 9 min 10 s 23,666 violations
+1            596, 8 min 38 s              2,893
+2            545, 1 min 45 s              1,891
+3            16, 1 min 8 s                71
+4            0, 17 s                      10, 10, 2 and 0 in passes 4 to 7
+Whole call   21 min 1 s                   137.9 min (round 9); 45 min 14 s
+                                          (this machine's rebuild)
+============ ============================ =================================
+
+Total wire length after the ECO route is 489,119 um, 18,151 um over release
+1.0's 470,968 um: the 1,517 new nets and the 1,556 changed nets routed again.
+The router's first two passes sweep the whole die and take as long as a full
+route's, but it drew only the changed nets and moved kept wires only where a
+violation named them; the count of nets whose wires differ from release 1.0
+is sign-off's ``nets_rerouted`` figure (goal at most 4,665). The route log
+is build/flow/fxc/logs/asap7/fxc/saturation/6_0_sat_route_2.log; an excerpt
+is in runs/saturation-route.txt.
+
+After the route, with the stage's own extraction: setup +10.66 ps, hold
++0.94 ps, no slew or capacitance violation, no antenna violation.
 
 Next
 ----
