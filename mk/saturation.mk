@@ -65,9 +65,11 @@ SAT_OBJECTS = $(FXC_WORK)/objects/asap7/fxc/$(SAT_VARIANT)
 SAT_BASE_ODB ?= $(FXC_HANDOFF)/6_final.odb
 SAT_CHANGED = access_rdata[0]$$* access_rdata[1]$$* access_rdata[4]$$*
 SAT_CORES = 8
-# Pins that the router reports without an access point (DRT-1231) can be listed here: their cells'
-# nets and their neighbours' then lose their wires before routing. None is listed.
-SAT_FREE_PINS ?=
+# Pins that the router reported without an access point (DRT-1231) in the ECO's route (runs 13 and
+# 14, runs/saturation-eco.rst): their cells' nets and their neighbours' lose their wires before
+# routing, so that a run need not stop on them first.
+SAT_FREE_PINS ?= u_fft.exponent_imag\[1\]\[3\]$$$$_DFF_P_/SE active_channel\[53\]$$$$_SDFF_PN0_/D \
+	u_drain.g_slot\[1\].data\[52\]$$$$_DFF_P_/SE g_pair\[2\].u_accum.merge_data\[11\]$$$$_DFF_P_/SE
 SAT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
 
 .PHONY: sat-plan sat-eco sat-route
@@ -224,3 +226,12 @@ sat-router-probe:
 		python3 flow/fxc/saturation/probe/probe_compare.py $(PROBE_WORK)/before_$$variant.def \
 			$(PROBE_WORK)/after_$$variant.def $$variant || exit 1; \
 	done
+
+# PICTURES OF THE ECO
+# The routed block as the flow draws it, and a map of the new cells, both committed under runs/.
+.PHONY: sat-images
+sat-images:
+	convert $(FXC_WORK)/reports/asap7/fxc/$(SAT_VARIANT)/final_all.webp.png $(FXC_IMAGE_SIZE) runs/fxc-saturation-layout.png
+	python3 flow/fxc/saturation/place_image.py --layout $(SAT_OBJECTS)/sat_layout_1.json \
+		--place $(SAT_OBJECTS)/sat_place_1.tcl $(SAT_OBJECTS)/sat_place_2.tcl --svg $(SAT_OBJECTS)/sat_cells.svg
+	convert $(SAT_OBJECTS)/sat_cells.svg -colors 16 runs/fxc-saturation-cells.png

@@ -56,7 +56,20 @@ foreach item $sat_pins {
       if {$net eq "NULL"} { error "ECO: $driver_name/$driver_pin drives no net" }
     }
     port {
+      # An input port feeds the block's logic through the flow's input buffer: a new cell takes
+      # the buffer's output, as every cell of the release does.
       set net [[$block findBTerm $value] getNet]
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { lappend loads $other }
+      }
+      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        foreach other [$buffer getITerms] {
+          if {[$other isOutputSignal]} { set net [$other getNet] }
+        }
+        puts "ECO: $name/$pin takes port $value through [$buffer getName]"
+      }
     }
     const {
       set tie_master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
@@ -130,6 +143,8 @@ if {[llength $repaired]} {
   sat_place $repaired $::env(OBJECTS_DIR)/sat_layout_2.json $::env(OBJECTS_DIR)/sat_place_2.tcl
 }
 lappend new_insts {*}$repaired
+# The sites of the swept cells are filled, so that every row's n-well runs on to its taps.
+filler_placement -prefix SAT_FILL_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
