@@ -35,9 +35,9 @@ Scan chains      43 flops more: chains 0 to 3 hold 1,555, 1,551, 1,550 and
 Timing views     to be written again from the ECO's routed database
 ================ ===========================================================
 
-The ECO's database is not routed yet (runs/saturation-eco.rst), so release
-1.1 has no hand-off set, views or figures of its own. The figures below are
-release 1.0's.
+The ECO's routed database does not yet keep release 1.0's wires and fails
+its sign-off (runs/saturation-eco.rst), so release 1.1 has no hand-off set,
+views or figures of its own. The figures below are release 1.0's.
 
 Block and hand-off set
 ----------------------

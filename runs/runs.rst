@@ -53,6 +53,7 @@ R7    routed (25)        -1.3      -1.3        +4.5   0          0     n/r      
 E6    swap ECO (26)      +11.5     0           +4.5   0          0     10,634 (18)   runs/round-9.rst
 P6    pair to GDS (27)   -18.5     0           -170.1 0          0     n/r           runs/round-9.rst
 S1    ECO route (28)     n/r       n/r         n/r    n/r        1,728 n/r           runs/saturation-eco.rst
+S2    ECO route (29)     +10.7     0           +5.6   n/a        0     10,801        runs/saturation-eco.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -147,6 +148,11 @@ new cells placed in filler, the 2,995 touched nets routed and every other
 wire kept. DRC is the count after the router's second pass (7,479 after
 the first); the third stopped on DRT-1231, the stage ended without a
 database, and no timing was read.
+\(29) The same ECO on this machine's rebuild of round 9 (run 14 of
+runs/saturation-eco.rst): routed clean by the router's own count, timing
+from the configuration's sign-off run (hold at FF). That run failed: the
+router drew 48,348 nets again (goal at most 4,665), and sign-off's routing
+and DRC checks found minimum-area, enclosure and corner-spacing faults.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

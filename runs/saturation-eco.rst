@@ -197,9 +197,11 @@ stage still destroys the wires of nets that only gain pins; keeping them is
 the next thing to try against the pins without an access point (below),
 which were all on changed scan-enable nets or a changed data net.
 
-With guides, a routed net keeps its wires unless a new wire needs its track,
-and then the router moves it; a net without guides cannot move, so a new
-wire that meets it stays in violation. That is what the block's route showed
+The probe was read as: with guides, a routed net keeps its wires unless a
+new wire needs its track; a net without guides cannot move, so a new wire
+that meets it stays in violation. The first half was wrong at the block's
+size (section First sign-off run of the routed ECO: 48,348 nets got other
+wires); the second half stands. That is what the block's route showed
 (shorts and spacing on M2 and M3 that the passes did not reduce), and the
 pins that the router reported without an access point were likely pins whose
 every access point a kept, immovable wire covered. Clearing the untouched
@@ -308,39 +310,87 @@ Whole call   21 min 1 s                   137.9 min (round 9); 45 min 14 s
 ============ ============================ =================================
 
 Total wire length after the ECO route is 489,119 um, 18,151 um over release
-1.0's 470,968 um: the 1,517 new nets and the 1,556 changed nets routed again.
-The router's first two passes sweep the whole die and take as long as a full
-route's, but it drew only the changed nets and moved kept wires only where a
-violation named them; the count of nets whose wires differ from release 1.0
-is sign-off's ``nets_rerouted`` figure (goal at most 4,665). The route log
-is build/flow/fxc/logs/asap7/fxc/saturation/6_0_sat_route_2.log; an excerpt
-is in runs/saturation-route.txt.
+1.0's 470,968 um. The route log is
+build/flow/fxc/logs/asap7/fxc/saturation/6_0_sat_route_2.log; an excerpt is
+in runs/saturation-route.txt. After the route, with the stage's own
+extraction: setup +10.66 ps, hold +0.94 ps, no slew or capacitance
+violation, no antenna violation. The swap ECO (``make sat-finish``) found no
+endpoint under its 1 ps targets and passed the database on unchanged
+(setup +10.66 ps, hold +5.57 ps at the fast corner alone), and the flow
+wrote the final report and GDS.
 
-After the route, with the stage's own extraction: setup +10.66 ps, hold
-+0.94 ps, no slew or capacitance violation, no antenna violation.
+First sign-off run of the routed ECO
+------------------------------------
+
+``signoff run signoff/fxc_saturation.toml -j 6`` (``make signoff-sat``) on
+run 14's database took 21 min 50 s and ended SIGNOFF FAIL with 24 checks
+passed (excerpt: runs/saturation-signoff-1.txt). Passed: lock, design,
+bench (16 of 16), coverage, mutants, rtl, equiv (against the patched
+synthesis), gatesim (24 of 24), structure, frozen, slack (setup +10.67 ps,
+hold +5.57 ps), corners, clocks, sdc, constrained, exceptions, crossings,
+parasitics, power (84.94 mW), ir (0.582%), grid, size, placement, macros.
+
+================= =================================================================
+Failed            What it showed, and its cause
+================= =================================================================
+goals             ``nets_rerouted`` 48,348 against at most 4,665. ``cells_added``
+                  1,578 (at most 1,725) and ``cells_moved`` 0 pass. The router
+                  drew most of the design again: net ``_000021_``, which the ECO
+                  did not touch, has a path of other shape in the final DEF than
+                  in release 1.0's. So the router does not keep the wires of
+                  routed nets that have guides, and the router probe's reading
+                  (22 of 441 nets changed) came from a design so small that the
+                  router, given the same guides, drew most nets as before.
+                  This is a full reroute, which the stage may not be.
+routing, drc      Minimum area on M2 (23,143), V1 enclosure by M2 (22,370),
+                  corner spacing on M2 to M6, and the deck's FIN.W.2, M2.S.6,
+                  M3.S.6 and V1.S.3, which stock blocks do not break; and 7 shapes
+                  on M2 of the database that the GDS lacks. The router's own check
+                  reported 0 violations. Not yet traced; the rerouted pins end in
+                  stacked vias with no M2 patch (``_000021_`` at 72.333, 34.515
+                  um), which fits the minimum-area and enclosure counts.
+electrical        ``core_rst_n`` met a new gate with no buffer: the plan wired
+                  the port itself. Fixed in the stage (6259c4d): a new cell takes
+                  an input port through the flow's input buffer.
+lvs               ``wells``: an n-well without a tap at 38.421, 110.43 um, where
+                  the sites of swept cells were left empty; and ``gds/wires``
+                  (above). The stage now fills the swept sites (6259c4d; 394
+                  filler cells in a stage run that was stopped before routing).
+record            runs/signoff.csv has no row for ``fxc_saturation``; a row is
+                  written only by a passing run with ``--record``.
+================= =================================================================
+
+The views, the pair on them, the own checks on the ECO database and the
+hand-off set were not run on this database, since it is not the ECO's
+result. A second ECO run with the two fixes was started and stopped before
+routing, as its route would have been the same full reroute.
 
 Next
 ----
 
-- Read the first pass's violation boxes against the new cells' places. The
-  placement pulls each cone to the mean of its registers, so the copied
-  carry logic of the bank additions crowds beside the northern banks: the
-  1,578 new cells fall in 82 tiles of 10 x 10 um, and the densest holds 111
-  of them (x 30 to 40 um, y 100 to 110 um), with 97 and 88 in the next two.
-- Spread the new cells over wider filler runs (more padding, or a bound on
-  new cells per row segment), so that their pins and the new nets find free
-  tracks among the kept wires.
-- Find why the router reports pins of old registers without an access
-  point (two so far, one a pass) while its own pin access finds one for
-  every pin, and free such pins in a new router session rather than a
-  second call in the same one.
-- Route the touched nets in a scratch session with every other net held as
-  special wiring and splice the result back (the sign-off command's notes
-  on ECOs), which keeps each router pass to the touched nets' area.
+- Hold the kept wires: the sign-off command's notes on ECOs route the
+  changed nets in a scratch session read from the DEF, with every other net
+  made special and its shapes special wires, and splice the changed nets'
+  wiring back into the patched database. With the guides kept (run 14) the
+  router redraws the design; with them cleared (run 11) it cannot move a
+  kept wire and stalls. In the scratch session the tree's non-default rule
+  and the pins without an access point (now freed ahead of routing) need the
+  same care as in run 14.
+- Trace the minimum-area and V1-enclosure failures of run 14 on a few nets
+  before the next route, and see whether they come from the router's own
+  wiring or from writing it back.
+- Then: the whole sign-off run with the electrical and well fixes, the swap
+  ECO, views, the pair, the own checks, the hand-off set, a clean ``make
+  signoff`` and ``--release``.
+- The spread placement stands (at most 6% of each 5 um bin, fullest bin
+  5.9%, median distance to target 1.96 um against 0.87 um before): the
+  M1 spacing seen in runs 11 and 13 came from the kept clock nets' rule,
+  not from crowding.
 
 What was not run
 ----------------
 
-No routed ECO database exists yet, so the swap ECO, finishing, the
-configuration's whole sign-off run, the own checks on the ECO database, its
-views, the pair on those views and a clean ``make signoff`` were not run.
+No routed ECO database that keeps release 1.0's wires exists yet, so the
+configuration has no passing sign-off run, and the own checks on the ECO
+database, its views, the pair on those views, the hand-off set of 1.1, a
+clean ``make signoff`` through the ECO and ``--release`` were not run.

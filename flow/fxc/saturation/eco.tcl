@@ -57,14 +57,15 @@ foreach item $sat_pins {
     }
     port {
       # An input port feeds the block's logic through the flow's input buffer: a new cell takes
-      # the buffer's output, as every cell of the release does.
+      # the buffer's output, as every cell of the release does. Clock pins keep the port's net,
+      # which only names the clock whose tree they join below.
       set net [[$block findBTerm $value] getNet]
       set loads {}
       foreach other [$net getITerms] {
         if {[$other isInputSignal]} { lappend loads $other }
       }
-      if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set buffer [[lindex $loads 0] getInst]
+      set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+      if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]] && ![sat_is_clock_pin $iterm]} {
         foreach other [$buffer getITerms] {
           if {[$other isOutputSignal]} { set net [$other getNet] }
         }
@@ -144,7 +145,8 @@ if {[llength $repaired]} {
 }
 lappend new_insts {*}$repaired
 # The sites of the swept cells are filled, so that every row's n-well runs on to its taps.
-filler_placement -prefix SAT_FILL_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement -prefix SAT_FILL_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

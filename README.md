@@ -64,8 +64,9 @@ under eco/ that `make sat-tree` applies to build/eco/tree, and the ECO stage
 copy of release 1.0's hand-off database. Its own sign-off configuration is
 signoff/fxc_saturation.toml (the locked `fxc` limits, a `[frozen]` table and
 the ECO's goals), and signoff/fxc_pair_saturation.toml is the pair on its
-views. The state, from working runs on round 9's build at commits 9199af4 to
-cd93640 (runs/saturation-eco.rst):
+views. The state, from working runs at commits 9199af4 to 6259c4d on round
+9's build and then on this machine's rebuild of release 1.0
+(runs/saturation-eco.rst):
 
 - Done: the patched specification, model, vectors, bench and RTL. The
   patched copy passes sign-off's lock, design, bench, coverage and mutants
@@ -73,20 +74,31 @@ cd93640 (runs/saturation-eco.rst):
   the patched bench fails on the release 1.0 RTL. CI runs these beside the
   other function checks.
 - Done: the ECO's plan (43 registers and 1,474 gates from the patched
-  synthesis), placement in filler with no other cell moved, the sweep of 115
-  dead cells, clock and scan joins, and 61 hold cells. On the unrouted ECO
-  database, sign-off's `equiv` (against the patched synthesis), `structure`,
-  `gatesim` and `frozen` checks pass.
-- Open: the ECO's detailed routing. The router now routes only the 2,995
-  touched nets and keeps every other wire (wire length 484,457 um after the
-  first pass against round 9's 470,968 um), but its passes left 7,479 and
-  then 1,728 violations where the new nets meet the kept wires, a pass takes
-  45 minutes on eight threads, and in its third pass it reported a pin of an
-  old register without an access point (DRT-1231); the retry in the same
-  session left nets unrouted and the stage stopped without a database. Until it routes clean, the swap ECO, finishing,
-  the configuration's whole sign-off run, the own checks on the ECO
-  database, its views, the pair on them, a clean `make signoff` and
-  `signoff run --release` of 1.1 were not run.
+  synthesis), placement in filler spread to at most 6% of each 5 um bin
+  with no other cell moved, the sweep of 115 dead cells, clock and scan
+  joins, and 61 hold cells.
+- Base: release 1.0 rebuilt from an empty build folder at 49a73b7 gave
+  round 9's sign-off figures to the digit (`fxc` SIGNOFF PASS, 30 checks,
+  record 20 of 20; the pair open only under its four 'tool:' rows).
+- Open: the ECO's routing keeps too little of release 1.0. Run 14 (commit
+  aba581f) routes in a session of its own with every net's guides, frees the
+  pins that stopped the router (DRT-1231), and takes the tree's non-default
+  rule off the kept nets while it runs: the router converged in five passes
+  (21 min, 0 violations, setup +10.66 ps, hold +0.94 ps on the stage's
+  extraction). Its sign-off run (runs/saturation-signoff-1.txt) ended
+  SIGNOFF FAIL with 24 checks passed, equiv, bench, gatesim, mutants,
+  frozen and slack (setup +10.67 ps, hold +5.57 ps) among them, but the
+  router had drawn 48,348 nets again (goal at most 4,665: a full reroute,
+  which the stage may not be), sign-off's routing and DRC checks found
+  minimum-area, V1-enclosure and corner-spacing faults that the router's
+  check did not, 7 M2 shapes are missing from the GDS, a new gate read
+  `core_rst_n` unbuffered and an n-well had no tap. The last two are fixed
+  in the stage (6259c4d) but not yet run through routing. The next step is
+  to route the changed nets with every other net held as special wiring.
+- Not run until the route keeps the base: a passing sign-off run of 1.1,
+  the own checks on the ECO database, its views, the pair on them, the
+  hand-off set of 1.1, a clean `make signoff` through the ECO and
+  `signoff run --release` of 1.1.
 
 ## Targets and results
 
@@ -146,10 +158,12 @@ machine of round 9 at 6b84b9f, the commit of release 1.0, and 31 minutes for
 fourteen steps, release 1.1's patched copy included, at 5bbedb4 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
-- Release 1.1 is not released: its ECO database is not routed yet, so it has
-  no sign-off run, views, pair or clean `make signoff` (section Release 1.1
-  above, runs/saturation-eco.rst). `make signoff` now goes on from release
-  1.0 to the ECO and stops where the ECO's routing stops.
+- Release 1.1 is not released: its ECO route redraws most of the design
+  (48,348 nets rerouted against a goal of 4,665) and its sign-off run fails
+  routing, DRC, LVS, electrical and goals, so it has no views, pair or clean
+  `make signoff` through the ECO (section Release 1.1 above,
+  runs/saturation-eco.rst). `make signoff` goes on from release 1.0 to the
+  ECO, routes it (run 14's stage) and fails at the ECO's sign-off.
 - `fxc_pair` is not signed off. Its whole sign-off on round 9 ends SIGNOFF OPEN with 25 checks passed, every failure under one of its four 'tool:' rows (runs/round-9.rst). Its four 'tool:' rows
   are limits of the sign-off command, not of the design: the outer ports'
   budgets count from the top's clock pin (hold -170.1 ps at SS on an outer
@@ -206,6 +220,7 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy, and pytest
 | `make layout-image` | the pictures in runs/ from the flow's own final pictures |
 | `make pair-bumps` | the pair's drop analysis at its bump array, and the bump list that sign-off reads |
 | `make sat-tree`, `make sat-vectors` | release 1.1's patched copy of the sources in build/eco/tree, with design files in build/eco; its vectors written again and its model's tests |
-| `make sat-synth`, `make sat-eco`, `make sat-frozen` | the patched copy synthesized with the base's script; the ECO on release 1.0's hand-off database (`saturation` variant); the `[frozen]` table of the ECO's configuration from the ECO's record |
+| `make sat-synth`, `make sat-eco`, `make sat-route`, `make sat-frozen` | the patched copy synthesized with the base's script; the ECO on release 1.0's hand-off database (`saturation` variant) to its global route (6_0_sat_grt.odb), then its detailed route in sessions of their own; the `[frozen]` table of the ECO's configuration from the ECO's record |
+| `make sat-images`, `make sat-router-probe` | the routed ECO block's picture and a map of its new cells (runs/); the router probe on the flow's example design (flow/fxc/saturation/probe) |
 | `make sat-finish`, `make sat-views`, `make sat-pair-flow`, `make sat-routed-checks`, `make sat-handoff-set` | the swap ECO and finishing of the ECO database, its views, the pair on them, the own checks and the hand-off set of release 1.1 |
 | `make signoff` | the block to GDS with its ECO, its views and the pair's flow from a clean checkout; then side by side the block's `signoff run` (faults planted), every own check and the hand-off set, and the pair's `signoff run --record` after the block's; then release 1.1: the patched copy's synthesis, the ECO and its finishing, its views and pair, and the same runs and checks on them (mk/saturation.mk) |
