@@ -151,8 +151,9 @@ database, and no timing was read.
 \(29) The same ECO on this machine's rebuild of round 9 (run 14 of
 runs/saturation-eco.rst): routed clean by the router's own count, timing
 from the configuration's sign-off run (hold at FF). That run failed: the
-router drew 48,348 nets again (goal at most 4,665), and sign-off's routing
-and DRC checks found minimum-area, enclosure and corner-spacing faults.
+router wrote the kept nets back without their M2 patches, so sign-off
+counted 48,348 nets rerouted (goal at most 4,665) and its routing and DRC
+checks found minimum-area, enclosure and corner-spacing faults.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

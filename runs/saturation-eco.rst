@@ -197,11 +197,11 @@ stage still destroys the wires of nets that only gain pins; keeping them is
 the next thing to try against the pins without an access point (below),
 which were all on changed scan-enable nets or a changed data net.
 
-The probe was read as: with guides, a routed net keeps its wires unless a
-new wire needs its track; a net without guides cannot move, so a new wire
-that meets it stays in violation. The first half was wrong at the block's
-size (section First sign-off run of the routed ECO: 48,348 nets got other
-wires); the second half stands. That is what the block's route showed
+With guides, a routed net keeps its wires unless a new wire needs its
+track, and then the router moves it; a net without guides cannot move, so a
+new wire that meets it stays in violation. (The probe compares routes
+without their patches; on the block, the router dropped the patches of the
+nets it kept: section First sign-off run of the routed ECO.) That is what the block's route showed
 (shorts and spacing on M2 and M3 that the passes did not reduce), and the
 pins that the router reported without an access point were likely pins whose
 every access point a kept, immovable wire covered. Clearing the untouched
@@ -334,21 +334,22 @@ parasitics, power (84.94 mW), ir (0.582%), grid, size, placement, macros.
 Failed            What it showed, and its cause
 ================= =================================================================
 goals             ``nets_rerouted`` 48,348 against at most 4,665. ``cells_added``
-                  1,578 (at most 1,725) and ``cells_moved`` 0 pass. The router
-                  drew most of the design again: net ``_000021_``, which the ECO
-                  did not touch, has a path of other shape in the final DEF than
-                  in release 1.0's. So the router does not keep the wires of
-                  routed nets that have guides, and the router probe's reading
-                  (22 of 441 nets changed) came from a design so small that the
-                  router, given the same guides, drew most nets as before.
-                  This is a full reroute, which the stage may not be.
-routing, drc      Minimum area on M2 (23,143), V1 enclosure by M2 (22,370),
-                  corner spacing on M2 to M6, and the deck's FIN.W.2, M2.S.6,
-                  M3.S.6 and V1.S.3, which stock blocks do not break; and 7 shapes
-                  on M2 of the database that the GDS lacks. The router's own check
-                  reported 0 violations. Not yet traced; the rerouted pins end in
-                  stacked vias with no M2 patch (``_000021_`` at 72.333, 34.515
-                  um), which fits the minimum-area and enclosure counts.
+                  1,578 (at most 1,725) and ``cells_moved`` 0 pass. Read on net
+                  ``_000021_``, which the ECO did not touch: its segments and
+                  vias in the final DEF are release 1.0's, written as one path
+                  instead of separate statements, but its three M2 patches
+                  (``RECT ( -23 -9 0 9 )`` at each pin's stacked via) are gone.
+                  The router writes back every net it read, and drops the
+                  patches of nets that it did not route. So the 48,348 are
+                  mostly kept nets that lost their patches, not a redraw of the
+                  design; how many nets the router really moved is not known
+                  until the patches are restored.
+routing, drc      Minimum area on M2 (23,143) and V1 enclosure by M2 (22,370):
+                  the lost patches, one at each pin's via. Corner spacing on M2
+                  to M6, and the deck's FIN.W.2, M2.S.6, M3.S.6 and V1.S.3, which
+                  stock blocks do not break, were not traced; and 7 shapes on M2
+                  of the database are missing from the GDS. The router's own
+                  check reported 0 violations.
 electrical        ``core_rst_n`` met a new gate with no buffer: the plan wired
                   the port itself. Fixed in the stage (6259c4d): a new cell takes
                   an input port through the flow's input buffer.
@@ -363,29 +364,27 @@ record            runs/signoff.csv has no row for ``fxc_saturation``; a row is
 The views, the pair on them, the own checks on the ECO database and the
 hand-off set were not run on this database, since it is not the ECO's
 result. A second ECO run with the two fixes was started and stopped before
-routing, as its route would have been the same full reroute.
+routing, as its route would have lost the same patches.
 
 Next
 ----
 
-- Hold the kept wires: the sign-off command's notes on ECOs route the
-  changed nets in a scratch session read from the DEF, with every other net
-  made special and its shapes special wires, and splice the changed nets'
-  wiring back into the patched database. With the guides kept (run 14) the
-  router redraws the design; with them cleared (run 11) it cannot move a
-  kept wire and stalls. In the scratch session the tree's non-default rule
-  and the pins without an access point (now freed ahead of routing) need the
-  same care as in run 14.
-- Trace the minimum-area and V1-enclosure failures of run 14 on a few nets
-  before the next route, and see whether they come from the router's own
-  wiring or from writing it back.
-- Then: the whole sign-off run with the electrical and well fixes, the swap
-  ECO, views, the pair, the own checks, the hand-off set, a clean ``make
-  signoff`` and ``--release``.
+- Give the kept nets their patches back after the router: save each
+  untouched net's wire before routing (or read it from release 1.0's
+  database), and after routing restore it on every net whose segments and
+  vias the router left as they were; then count the nets that the router
+  really moved against the goal. If that count is far above the goal, route
+  the changed nets in a scratch session with every other net held as special
+  wiring and splice their wiring back (the sign-off command's notes on ECOs).
+- Trace the corner-spacing and deck faults and the 7 M2 shapes missing from
+  the GDS on the database with patches restored.
+- Then: the whole sign-off run with the electrical and well fixes, views,
+  the pair, the own checks, the hand-off set, a clean ``make signoff`` and
+  ``--release``.
 - The spread placement stands (at most 6% of each 5 um bin, fullest bin
-  5.9%, median distance to target 1.96 um against 0.87 um before): the
-  M1 spacing seen in runs 11 and 13 came from the kept clock nets' rule,
-  not from crowding.
+  5.9%, median distance to target 1.96 um against 0.87 um before): the M1
+  spacing seen in runs 11 and 13 came from the kept clock nets' rule, not
+  from crowding.
 
 What was not run
 ----------------

@@ -87,14 +87,15 @@ views. The state, from working runs at commits 9199af4 to 6259c4d on round
   (21 min, 0 violations, setup +10.66 ps, hold +0.94 ps on the stage's
   extraction). Its sign-off run (runs/saturation-signoff-1.txt) ended
   SIGNOFF FAIL with 24 checks passed, equiv, bench, gatesim, mutants,
-  frozen and slack (setup +10.67 ps, hold +5.57 ps) among them, but the
-  router had drawn 48,348 nets again (goal at most 4,665: a full reroute,
-  which the stage may not be), sign-off's routing and DRC checks found
-  minimum-area, V1-enclosure and corner-spacing faults that the router's
-  check did not, 7 M2 shapes are missing from the GDS, a new gate read
-  `core_rst_n` unbuffered and an n-well had no tap. The last two are fixed
-  in the stage (6259c4d) but not yet run through routing. The next step is
-  to route the changed nets with every other net held as special wiring.
+  frozen and slack (setup +10.67 ps, hold +5.57 ps) among them, but it
+  counted 48,348 nets rerouted (goal at most 4,665) and found minimum-area
+  and V1-enclosure faults on M2 that the router's check did not. Read on one
+  untouched net (`_000021_`), the router wrote back a net it kept with its segments
+  and vias as they were but without their M2 patches; 7 M2 shapes are
+  missing from the GDS, a new gate read `core_rst_n` unbuffered and an
+  n-well had no tap. The last two are fixed in the stage (6259c4d) but not
+  yet run through routing. The next step is to give the kept nets their
+  patches back after the router and count the nets it really moved.
 - Not run until the route keeps the base: a passing sign-off run of 1.1,
   the own checks on the ECO database, its views, the pair on them, the
   hand-off set of 1.1, a clean `make signoff` through the ECO and
@@ -158,8 +159,9 @@ machine of round 9 at 6b84b9f, the commit of release 1.0, and 31 minutes for
 fourteen steps, release 1.1's patched copy included, at 5bbedb4 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
-- Release 1.1 is not released: its ECO route redraws most of the design
-  (48,348 nets rerouted against a goal of 4,665) and its sign-off run fails
+- Release 1.1 is not released: its ECO route drops the M2 patches of the
+  nets it keeps (48,348 nets counted as rerouted against a goal of 4,665)
+  and its sign-off run fails
   routing, DRC, LVS, electrical and goals, so it has no views, pair or clean
   `make signoff` through the ECO (section Release 1.1 above,
   runs/saturation-eco.rst). `make signoff` goes on from release 1.0 to the
