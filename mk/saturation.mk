@@ -63,6 +63,7 @@ SAT_VARIANT = saturation
 SAT_RESULTS = $(FXC_WORK)/results/asap7/fxc/$(SAT_VARIANT)
 SAT_OBJECTS = $(FXC_WORK)/objects/asap7/fxc/$(SAT_VARIANT)
 SAT_BASE_ODB ?= $(FXC_HANDOFF)/6_final.odb
+SAT_BASE_DEF ?= $(FXC_HANDOFF)/6_final.def
 SAT_CHANGED = access_rdata[0]$$* access_rdata[1]$$* access_rdata[4]$$*
 SAT_CORES = 8
 # Pins that the router reported without an access point (DRT-1231) in the ECO's route (runs 13 and
@@ -103,7 +104,8 @@ sat-route:
 		pins=$$(wc -l < $(SAT_FREE_FILE)); \
 		$(FXC_FLOW) FLOW_VARIANT=$(SAT_VARIANT) NUM_CORES=$(SAT_CORES) run \
 			RUN_SCRIPT=$(CURDIR)/flow/fxc/saturation/route.tcl RUN_LOG_NAME_STEM=6_0_sat_route_$$attempt \
-			FXC_SAT_FREE_FILE=$(abspath $(SAT_FREE_FILE)) FXC_SAT_FREE_PINS='$(SAT_FREE_PINS)' && break; \
+			FXC_SAT_FREE_FILE=$(abspath $(SAT_FREE_FILE)) FXC_SAT_FREE_PINS='$(SAT_FREE_PINS)' \
+			FXC_SAT_BASE_DEF=$(abspath $(SAT_BASE_DEF)) && break; \
 		test $$(wc -l < $(SAT_FREE_FILE)) -gt $$pins || exit 1; \
 	done
 	test -s $(SAT_RESULTS)/6_0_sat.odb

@@ -18,7 +18,8 @@ LOGS=build/ci
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.result
 STEPS=(model vectors unit signoff_fxc_function signoff_pair_function row_bench bench_exit
-  flow_place check_floorplan signoff_fxc_early pair_synth signoff_pair_early sat_vectors signoff_sat_function)
+  flow_place check_floorplan signoff_fxc_early pair_synth signoff_pair_early sat_vectors signoff_sat_function
+  wire_diff)
 begin=$(date +%s)
 
 # Each step leaves its exit status and time in NAME.result. A step without one is a failure.
@@ -75,6 +76,7 @@ FUNCTION_CHECKS=lock,design,bench,mutants,coverage
   step unit make --no-print-directory -f tests/unit/unit.mk unit
   step row_bench make --no-print-directory row-bench
   step bench_exit python3 tests/own/bench_exit/planted_error.py --work build/bench_exit
+  step wire_diff python3 tests/own/wire_diff_cases.py
 ) &
 
 wait

@@ -416,6 +416,18 @@ proc sat_free_pin {iterm} {
   puts "ECO: [$inst getName]/[[$iterm getMTerm] getName]: $nets nets of [llength $neighbours] cells around it lose their wires"
 }
 
+# WIRES AGAINST THE BASE
+# wire_diff.py sorts the nets of the routed ECO by how their routing differs from the base's: the
+# same, only patches changed, moved, touched by the ECO or new. The counts go to the log, which
+# shows how much of the design the router redrew, and the names to objects/.../sat_wire_classes.txt.
+proc sat_wire_report {base_def touched_file} {
+  set routed_def $::env(OBJECTS_DIR)/sat_routed.def
+  write_def $routed_def
+  puts [exec python3 $::env(FXC_ROOT)/flow/fxc/saturation/wire_diff.py $base_def $routed_def \
+    --touched $touched_file --list $::env(OBJECTS_DIR)/sat_wire_classes.txt]
+  file delete $routed_def
+}
+
 # EXTRACTION
 proc fxc_eco_extract {spef} {
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)

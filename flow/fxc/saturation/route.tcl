@@ -60,7 +60,12 @@ foreach {net rule} $ruled {
 global_connect
 
 # RESULT
+# The database is written ahead of the extraction: extract_parasitics drops the wires' patches
+# (minimum-area and via-enclosure fills that the router adds) from the database in memory. On the
+# flow's example design, 507 patches before it and none after; run 14's database, written after
+# it, had none and failed sign-off's minimum-area and enclosure rules on 45,000 nets.
+log_cmd write_db $::env(RESULTS_DIR)/6_0_sat.odb
+sat_wire_report $::env(FXC_SAT_BASE_DEF) $::env(RESULTS_DIR)/sat_touched.txt
 fxc_eco_extract $::env(RESULTS_DIR)/6_0_sat.spef
 fxc_eco_timing "after the ECO"
-log_cmd write_db $::env(RESULTS_DIR)/6_0_sat.odb
 puts [format "ECO route run time: %d s" [expr {[clock seconds] - $start_time}]]
