@@ -83,8 +83,12 @@ scan-sim-pair:
 
 # FOUR-STATE SIMULATION
 .PHONY: four-state
+# FXC_FOUR_STATE_SOURCES names another copy of the sources (release 1.1's patched copy), whose RTL
+# and four-state bench are then simulated.
+FXC_FOUR_STATE_SOURCES ?= .
 four-state:
 	FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp python3 scripts/four_state.py --database $(FXC_SIM_ODB) \
+		--rtl $(FXC_FOUR_STATE_SOURCES)/rtl --bench $(FXC_FOUR_STATE_SOURCES)/tests/four_state/fxc_x_tb.sv \
 		--work $(FXC_SIM_WORK)/four_state
 
 # CLOCK TREE, ROUTING AND FINISHING
@@ -122,9 +126,14 @@ PAIR_SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
 signoff: handoff
+	$(MAKE) --no-print-directory -k -j2 signoff-base sat-signoff
+
+# Release 1.0's sign-offs, own checks and hand-off set; release 1.1's ECO starts beside them from
+# the same hand-off database (mk/saturation.mk).
+.PHONY: signoff-base
+signoff-base: handoff
 	$(MAKE) --no-print-directory views pair-flow
 	$(MAKE) --no-print-directory -k -j3 signoff-pair routed-checks handoff-set
-	$(MAKE) --no-print-directory sat-signoff
 
 signoff-fxc: views pair-flow
 	test -s $(FXC_HANDOFF)/6_final.odb

@@ -278,8 +278,10 @@ change was made. The plan was corrected for each finding below.
        neither as removed nor as moved), so ``except`` holds the 115 swept
        cells and the 43 new clock-tree sinks, with their reason.
      - The saturation configuration's ``frozen`` check passes on the
-       unrouted ECO database, and its goals stand set from the patch; the
-       whole run waits for the ECO's routing (runs/saturation-eco.rst)
+       unrouted ECO database and on the routed one (run 15), and its goals,
+       set from the patch before the run, pass there: cells added 1,578 (at
+       most 1,725), cells moved 0, nets rerouted 3,740 (at most 4,665)
+       (runs/saturation-eco.rst, section Sign-off of run 15)
    * - CR-4
      - A soft clear arrives while a clipping zoomed burst is in the
        read-modify-write pipeline: the banks end empty but the flag reads 1,
@@ -304,9 +306,11 @@ change was made. The plan was corrected for each finding below.
        the flag). The ECO may add repeaters and hold cells, counted in its
        goals.
      - Hold at the new inputs is held to the flow's margin with 61 delay
-       cells before routing. The saturation configuration's ``slack`` and
-       ``electrical`` checks and the scan shift simulation on the ECO
-       database wait for the ECO's routing (runs/saturation-eco.rst)
+       cells before routing. On the routed ECO database (run 15) the
+       saturation configuration's ``slack`` (setup +10.48 ps at SS, hold
+       +5.26 ps at FF, both modes) and ``electrical`` (13 of 13) checks pass,
+       and the scan shift simulation passes on one copy and on two with
+       either copy's clock 30 ps late (runs/saturation-eco.rst)
 
 Thin margins
 ------------

@@ -120,3 +120,15 @@ index 50a83e7..31df088 100644
        OP_FIGURE: begin
          if (errors != 0 || rate_count != int'(b))
            fail($sformatf("no rate figure: %0d errors, %0d bursts counted", errors, rate_count));
+diff --git a/tests/four_state/fxc_x_tb.sv b/tests/four_state/fxc_x_tb.sv
+--- a/tests/four_state/fxc_x_tb.sv
++++ b/tests/four_state/fxc_x_tb.sv
+@@ -279,7 +279,7 @@
+ 
+     // registers, then a soft clear with the chain busy
+     wait (apb_cycle >= apb_release + 2 && apb_cycle >= core_release_apb + 2);
+-    read_register(ADDR_ID, 32'h4658_4301, 32'hffff_ffff);
++    read_register(ADDR_ID, 32'h4658_4302, 32'hffff_ffff);
+     write_register(ADDR_INSTANCE, 32'h0000_0002);
+     read_register(ADDR_INSTANCE, 32'h0000_0002, 32'hffff_ffff);
+     write_register(ADDR_CTRL, 32'h0000_0002);

@@ -6,7 +6,7 @@ HANDOFF_RESULTS = $(addprefix $(FXC_HANDOFF)/,6_final.odb 6_final.gds 6_final.sp
 
 # Each entry is set file=source=make target of the source.
 HANDOFF_COPIES = \
-	fxc.gds=$(FXC_HANDOFF)/6_final.gds=handoff \
+	fxc.gds=$(FXC_HANDOFF)/6_final.gds=$(HANDOFF_GDS_TARGET) \
 	fxc.lef=$(FXC_VIEWS_DIR)/fxc.lef=views-lef \
 	fxc_ss.lib=$(FXC_VIEWS_DIR)/fxc_ss.lib=views-lib \
 	fxc_tt.lib=$(FXC_VIEWS_DIR)/fxc_tt.lib=views-lib \
@@ -23,6 +23,8 @@ HANDOFF_COPIES = \
 HANDOFF_SOURCES ?=
 HANDOFF_PATCHES ?=
 HANDOFF_SOURCE_KIND = $(if $(HANDOFF_SOURCES),patched,source)
+# The make target that wrote the GDS: the base's hand-off run, or an ECO's finishing.
+HANDOFF_GDS_TARGET ?= handoff
 
 .PHONY: handoff-set handoff-pack check-abutment abutment-negative
 

@@ -132,16 +132,17 @@ sat-pair-flow:
 	$(MAKE) --no-print-directory pair-flow FXC_VIEWS=$(SAT_VIEWS) FXC_GDS=$(SAT_RESULTS)/6_final.gds PAIR_WORK=$(SAT_PAIR_WORK)
 
 # The own checks of the release, on the ECO's database, its chains, its views and the pair built on them.
-sat-routed-checks:
+sat-routed-checks: $(SAT_TREE)/.applied
 	$(MAKE) scan-sim scan-sim-pair four-state FXC_SIM_ODB=$(SAT_RESULTS)/6_final.odb \
-		FXC_SIM_CHAINS=$(SAT_RESULTS)/scan_chains.txt FXC_SIM_WORK=$(SAT_CHECKS)
+		FXC_SIM_CHAINS=$(SAT_RESULTS)/scan_chains.txt FXC_SIM_WORK=$(SAT_CHECKS) FXC_FOUR_STATE_SOURCES=$(SAT_TREE)
 	$(MAKE) check-liberty own-checks FXC_VIEWS_DIR=$(SAT_VIEWS) FXC_VIEWS_WORK=build/views/work-saturation \
 		FXC_CHECK_RESULTS=$(SAT_RESULTS) PAIR_CHECK_RESULTS=$(SAT_PAIR_RESULTS) OWN_CHECKS=$(SAT_CHECKS)/own
 	$(MAKE) pair-timing FXC_VIEWS=$(SAT_VIEWS) FXC_GDS=$(SAT_RESULTS)/6_final.gds PAIR_WORK=$(SAT_PAIR_WORK)
 
 sat-handoff-set: $(SAT_TREE)/.applied
 	$(MAKE) --no-print-directory handoff-pack FXC_HANDOFF=$(SAT_RESULTS) FXC_VIEWS_DIR=$(SAT_VIEWS) \
-		HANDOFF_DIR=build/handoff-saturation HANDOFF_SOURCES=$(SAT_TREE)/ HANDOFF_PATCHES="$(SAT_PATCHES)"
+		HANDOFF_DIR=build/handoff-saturation HANDOFF_SOURCES=$(SAT_TREE)/ HANDOFF_PATCHES="$(SAT_PATCHES)" \
+		HANDOFF_GDS_TARGET=sat-finish
 
 # The patched vector generator writes the patched vectors again, and the patched model passes its
 # own tests.
@@ -157,6 +158,8 @@ sat-vectors: sat-tree
 # The ECO starts from the hand-off database of release 1.0, which make handoff builds first. The
 # pair's sign-off reads the block's verdict, so it follows the block's.
 SAT_SIGNOFF_JOBS ?= 6
+# --record writes the block's figures to runs/signoff.csv, as its first passing run did.
+SAT_SIGNOFF_ARGS ?=
 SAT_PAIR_SIGNOFF_ARGS ?= --record
 
 .PHONY: sat-build signoff-sat signoff-sat-pair sat-signoff sat-frozen-check
@@ -167,13 +170,13 @@ sat-build: $(HANDOFF_RESULTS)
 
 signoff-sat: sat-tree
 	test -s $(SAT_RESULTS)/6_final.odb
-	signoff run signoff/fxc_saturation.toml -j $(SAT_SIGNOFF_JOBS)
+	signoff run signoff/fxc_saturation.toml -j $(SAT_SIGNOFF_JOBS) $(SAT_SIGNOFF_ARGS)
 
 signoff-sat-pair: signoff-sat
 	signoff run signoff/fxc_pair_saturation.toml -j $(PAIR_SIGNOFF_JOBS) $(SAT_PAIR_SIGNOFF_ARGS)
 
 sat-signoff: sat-build
-	$(MAKE) --no-print-directory sat-views sat-pair-flow
+	$(MAKE) --no-print-directory sat-frozen-check sat-views sat-pair-flow
 	$(MAKE) --no-print-directory -k -j3 signoff-sat-pair sat-routed-checks sat-handoff-set
 
 # FROZEN TABLE

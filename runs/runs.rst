@@ -54,6 +54,7 @@ E6    swap ECO (26)      +11.5     0           +4.5   0          0     10,634 (1
 P6    pair to GDS (27)   -18.5     0           -170.1 0          0     n/r           runs/round-9.rst
 S1    ECO route (28)     n/r       n/r         n/r    n/r        1,728 n/r           runs/saturation-eco.rst
 S2    ECO route (29)     +10.7     0           +5.6   n/a        0     10,801        runs/saturation-eco.rst
+S3    ECO sign-off (30)  +10.5     0           +5.3   n/a        0     10,801        runs/saturation-eco.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -151,9 +152,13 @@ database, and no timing was read.
 \(29) The same ECO on this machine's rebuild of round 9 (run 14 of
 runs/saturation-eco.rst): routed clean by the router's own count, timing
 from the configuration's sign-off run (hold at FF). That run failed: the
-router wrote the kept nets back without their M2 patches, so sign-off
-counted 48,348 nets rerouted (goal at most 4,665) and its routing and DRC
-checks found minimum-area, enclosure and corner-spacing faults.
+stage's extraction ahead of writing the database had dropped every net's
+patches, so sign-off counted 48,348 nets rerouted (goal at most 4,665) and
+its routing and DRC checks found minimum-area, enclosure and corner-spacing
+faults.
+\(30) Run 15 of runs/saturation-eco.rst: the stage writes its database
+before the extraction. Timing from the configuration's sign-off run, which
+ends SIGNOFF PASS (nets rerouted 3,740, cells added 1,578, cells moved 0).
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

@@ -23,8 +23,8 @@ Check on the patched copy                       Result
 ``--only lock,design,bench,coverage,mutants``   coverage and mutants pass; 29 of
                                                 30 and 16 of 20 caught, the same
                                                 five survivors as release 1.0
-The same on ``signoff/fxc_pair_saturation.toml`` lock, design, bench, coverage
-                                                and mutants pass
+The same on                                     lock, design, bench, coverage
+``signoff/fxc_pair_saturation.toml``            and mutants pass
 ``make sat-vectors``                            the patched generator writes the
                                                 patched vectors again; 31 model
                                                 tests pass
@@ -200,8 +200,8 @@ which were all on changed scan-enable nets or a changed data net.
 With guides, a routed net keeps its wires unless a new wire needs its
 track, and then the router moves it; a net without guides cannot move, so a
 new wire that meets it stays in violation. (The probe compares routes
-without their patches; on the block, the router dropped the patches of the
-nets it kept: section First sign-off run of the routed ECO.) That is what the block's route showed
+without their patches; on the block, the patches were lost after the
+router, in the stage's extraction: section Patches and the extraction.) That is what the block's route showed
 (shorts and spacing on M2 and M3 that the passes did not reduce), and the
 pins that the router reported without an access point were likely pins whose
 every access point a kept, immovable wire covered. Clearing the untouched
@@ -227,8 +227,8 @@ rest on 12)                                      min 44 s, 23,666 violations
                                                  swap ECO made round 9's one
                                                  swap (setup -1.29 to +11.50 ps)
 ``make views pair-flow``                         13 min 20 s
-``make -k -j3 signoff-pair routed-checks         61 min 48 s, every step passed
-handoff-set``                                    its make target
+``make -k -j3 signoff-pair``                     61 min 48 s, every step passed
+``routed-checks handoff-set``                    its make target
 ``fxc`` sign-off (signoff 1.6d)                  SIGNOFF PASS, 30 checks, record
                                                  20 of 20: setup +11.50 ps, hold
                                                  +4.47 ps, 10,633.8 um2,
@@ -339,17 +339,17 @@ goals             ``nets_rerouted`` 48,348 against at most 4,665. ``cells_added`
                   vias in the final DEF are release 1.0's, written as one path
                   instead of separate statements, but its three M2 patches
                   (``RECT ( -23 -9 0 9 )`` at each pin's stacked via) are gone.
-                  The router writes back every net it read, and drops the
-                  patches of nets that it did not route. So the 48,348 are
-                  mostly kept nets that lost their patches, not a redraw of the
-                  design; how many nets the router really moved is not known
-                  until the patches are restored.
+                  This record first put that on the router; the cause was the
+                  stage's extraction ahead of writing the database (section
+                  Patches and the extraction).
 routing, drc      Minimum area on M2 (23,143) and V1 enclosure by M2 (22,370):
                   the lost patches, one at each pin's via. Corner spacing on M2
                   to M6, and the deck's FIN.W.2, M2.S.6, M3.S.6 and V1.S.3, which
-                  stock blocks do not break, were not traced; and 7 shapes on M2
-                  of the database are missing from the GDS. The router's own
-                  check reported 0 violations.
+                  stock blocks do not break; and 7 shapes on M2 of the database
+                  are missing from the GDS, each a 3 nm stub with no extension
+                  that the re-encoded wire joined to a path. The router's own
+                  check reported 0 violations. None of these came back once the
+                  database kept its patches (next section).
 electrical        ``core_rst_n`` met a new gate with no buffer: the plan wired
                   the port itself. Fixed in the stage (6259c4d): a new cell takes
                   an input port through the flow's input buffer.
@@ -366,30 +366,97 @@ hand-off set were not run on this database, since it is not the ECO's
 result. A second ECO run with the two fixes was started and stopped before
 routing, as its route would have lost the same patches.
 
-Next
-----
+Patches and the extraction
+--------------------------
 
-- Give the kept nets their patches back after the router: save each
-  untouched net's wire before routing (or read it from release 1.0's
-  database), and after routing restore it on every net whose segments and
-  vias the router left as they were; then count the nets that the router
-  really moved against the goal. If that count is far above the goal, route
-  the changed nets in a scratch session with every other net held as special
-  wiring and splice their wiring back (the sign-off command's notes on ECOs).
-- Trace the corner-spacing and deck faults and the 7 M2 shapes missing from
-  the GDS on the database with patches restored.
-- Then: the whole sign-off run with the electrical and well fixes, views,
-  the pair, the own checks, the hand-off set, a clean ``make signoff`` and
-  ``--release``.
-- The spread placement stands (at most 6% of each 5 um bin, fullest bin
-  5.9%, median distance to target 1.96 um against 0.87 um before): the M1
-  spacing seen in runs 11 and 13 came from the kept clock nets' rule, not
-  from crowding.
+The fault was not the router. ``extract_parasitics`` re-encodes every wire
+of the database in memory and drops its patches, and route.tcl wrote
+6_0_sat.odb after its extraction. What was run to find it:
 
-What was not run
-----------------
+- wire_diff.py (flow/fxc/saturation/) sorts the nets of two DEFs by their
+  routing: wire runs merged per layer and track, vias, and patches. On run
+  14's sign-off DEFs (release 1.0's hand-off database against the ECO's) it
+  found 23,201 nets the same, 44,865 that differ only in their patches, 295
+  untouched nets moved, 1,416 changed nets and 1,578 new ones; the final DEF
+  held no patch at all, new nets included.
+- The database after the ECO's global route (6_0_sat_grt.odb) held 114,020
+  patches. The router probe's design, taken through the same steps and the
+  router with route.tcl's arguments, kept its patches (507 before, 542
+  after), also when started from the flow's final database.
+- The router on 6_0_sat_grt.odb alone (the four known pins freed, two
+  passes, no extraction, eight threads, 39 min) wrote 122,856 patches, and
+  against release 1.0 only 64 untouched nets moved and 9 changed only their
+  patches.
+- On the probe's routed design, ``extract_parasitics`` alone took the
+  patches from 507 to 0.
 
-No routed ECO database that keeps release 1.0's wires exists yet, so the
-configuration has no passing sign-off run, and the own checks on the ECO
-database, its views, the pair on those views, the hand-off set of 1.1, a
-clean ``make signoff`` through the ECO and ``--release`` were not run.
+route.tcl now writes the database before the extraction (37a4e55), and
+prints wire_diff.py's sorting of the nets against release 1.0 in its log;
+``tests/own/wire_diff_cases.py`` runs the sorter on small DEFs in
+tests/cases/wire_diff, one net of each class, and sees it fail on a DEF with
+a token that it cannot read (a CI step).
+
+Run 15
+------
+
+Run 15 is the stage of commit 6259c4d (a new cell takes an input port
+through its buffer, swept sites are filled, the four known pins freed ahead)
+with route.tcl of 37a4e55, on this machine's rebuild of release 1.0.
+``make sat-eco`` had written 6_0_sat_grt.odb before the fix; ``make
+sat-route`` and ``make sat-finish`` ran on it (excerpt:
+runs/saturation-route.txt).
+
+============ ============================ ============================
+Pass         Run 15 (8 threads)           Run 14 (8 threads)
+============ ============================ ============================
+0            6,114 violations, 7 min 36 s 6,159, 9 min 10 s
+1            624, 7 min 43 s              596, 8 min 38 s
+2            523, 1 min 22 s              545, 1 min 45 s
+3            37, 49 s                     16, 1 min 8 s
+4            0, 9 s                       0, 17 s
+Whole call   17 min 41 s                  21 min 1 s
+============ ============================ ============================
+
+The router routed the 3,073 nets without wires and redrew no other part of
+the design: against release 1.0, 68,060 nets keep their wires and patches,
+6 kept nets changed only patches, 295 kept nets moved (the 78 nets of the
+cells around the four freed pins lost their wires ahead of the route and
+fall in this class or among the unchanged), 1,417 changed nets and
+1,578 new nets were routed, and 115 nets went with the swept cells. Wire
+length 489,049 um (release 1.0: 470,968 um); setup +10.48 ps and hold +0.80
+ps on the stage's extraction with both corners loaded, 0 router and antenna
+violations, 122,900 patches in the final DEF. The swap ECO found no endpoint
+under its targets (hold +5.85 ps at the fast corner alone) and the flow
+wrote the final report and GDS (6 min 54 s).
+
+Sign-off of run 15
+------------------
+
+``make signoff-sat`` (``signoff run signoff/fxc_saturation.toml -j 6``) on
+run 15's database: SIGNOFF FAIL with 29 checks passed, only ``record``
+failing (no row yet), in 14 min 33 s. Then with ``--record`` (``make -k -j3
+signoff-sat-pair sat-routed-checks sat-handoff-set
+SAT_SIGNOFF_ARGS=--record``): **SIGNOFF PASS** ``fxc_saturation``, 29
+checks passed, ``record`` not applicable in the run that writes the row
+(runs/signoff.csv; excerpt: runs/saturation-signoff-2.txt).
+
+==================== ==========================================================
+Figure               Run 15 (release 1.0, round 9)
+==================== ==========================================================
+goals                cells_added 1,578 (at most 1,725), cells_moved 0 (at most
+                     0), nets_rerouted 3,740 (at most 4,665)
+frozen               pins, pin order, outline, placement and clock tree: 0
+                     changes beyond the 115 removed cells and 43 new registers
+                     listed under except; 115 cells removed, 0 resized
+setup, SS            +10.48 ps (+11.50 ps)
+hold, FF             +5.26 ps (+4.47 ps)
+cell area            10,801.4 um2 (10,633.8 um2)
+wire length          489,049 um (470,968 um)
+power                84.94 mW (84.79 mW)
+IR drop              0.582% (0.553%)
+DRC, LVS, routing    pass; 0 deck violations, 0 router violations
+equiv                pass, against the patched copy's synthesis
+bench, gatesim       16 of 16, 24 of 24
+mutants, coverage    96.7% of mutants, 99.9% of lines, 99.3% of branches
+==================== ==========================================================
+

@@ -31,3 +31,35 @@ fxc_pair,setup_slack_ns,-0.018523
 fxc_pair,synth_cells,638
 fxc_pair,timed_endpoints,1595
 fxc_pair,wire_length_um,11174.6
+fxc_pair_saturation,bench_stream_latency_cycles,6
+fxc_pair_saturation,cell_area_um2,67.8407
+fxc_pair_saturation,core_area_um2,85570.1
+fxc_pair_saturation,die_area_um2,86294.9
+fxc_pair_saturation,excepted_endpoints,43
+fxc_pair_saturation,exceptions,12
+fxc_pair_saturation,hold_slack_ns,-0.170853
+fxc_pair_saturation,max_delays_ns,11
+fxc_pair_saturation,period_ns,1
+fxc_pair_saturation,power_mw,170.065
+fxc_pair_saturation,setup_slack_ns,-0.019172
+fxc_pair_saturation,synth_cells,638
+fxc_pair_saturation,timed_endpoints,1595
+fxc_pair_saturation,wire_length_um,11174.2
+fxc_saturation,bench_burst_cycles,96
+fxc_saturation,bench_drain_cycles,5762
+fxc_saturation,bench_stream_latency_cycles,3
+fxc_saturation,bench_zoom_burst_cycles,304
+fxc_saturation,cell_area_um2,10801.4
+fxc_saturation,core_area_um2,35090
+fxc_saturation,die_area_um2,36438.3
+fxc_saturation,excepted_endpoints,3624
+fxc_saturation,exceptions,14
+fxc_saturation,hold_slack_ns,0.005256
+fxc_saturation,max_delays_ns,11
+fxc_saturation,period_ns,1
+fxc_saturation,power_mw,84.9395
+fxc_saturation,setup_slack_ns,0.010476
+fxc_saturation,stream_latency_spread_cycles,0
+fxc_saturation,synth_cells,65973
+fxc_saturation,timed_endpoints,52677
+fxc_saturation,wire_length_um,489049

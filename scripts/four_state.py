@@ -88,6 +88,7 @@ def netlist_sources(database, netlist, flow_home, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl", help="folder with the RTL files that designs/fxc.json lists")
+    parser.add_argument("--bench", default=BENCH, help="the four-state bench (a patched copy's for an ECO)")
     parser.add_argument("--database", default=f"{RESULTS}/3_place.odb")
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the database")
     parser.add_argument("--runs", default="rtl,netlist", help="comma-separated: rtl, netlist")
@@ -98,7 +99,7 @@ def main():
     if not runs or set(runs) - {"rtl", "netlist"}:
         fail(f"unknown run in --runs {arguments.runs}")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-    common = [BENCH, CLOCK_GATE] + sorted(glob.glob("sim/*.v"))
+    common = [arguments.bench, CLOCK_GATE] + sorted(glob.glob("sim/*.v"))
     needed = common + ([arguments.netlist or arguments.database] if "netlist" in runs else [])
     for path in needed:
         if not os.path.isfile(path):
