@@ -32,12 +32,26 @@ Register map     ``ID`` reads 0x4658_4302; ``STATUS`` bit 4 ``saturated``
                  Saturation flags)
 Scan chains      43 flops more: chains 0 to 3 hold 1,555, 1,551, 1,550 and
                  1,539 flops, chains 4 to 8 are unchanged
-Timing views     to be written again from the ECO's routed database
+Timing views     written again from the ECO's routed database (make
+                 sat-views): the same 2,098 tables for the same pins and
+                 arcs; the largest change against release 1.0 is 8.15 ps at
+                 SS (5.61 at TT, 3.93 at FF) on the clock-to-output of
+                 ``stream_out_data[111]`` and 8.10 ps at SS (6.39, 6.07) on
+                 the ``core_rst_n`` constraint, which now also meets a new
+                 gate behind the port's buffer; transitions change by at most
+                 0.55 ps (``make sat-views-delta``, on run 15)
+Hand-off set     ``make sat-handoff-set`` in build/handoff-saturation: the
+                 same files as release 1.0's, from the ECO's database and
+                 views, with the model and vector generator of the patched
+                 copy; the manifest names the four patches
 ================ ===========================================================
 
-The ECO's routed database does not yet keep release 1.0's wires and fails
-its sign-off (runs/saturation-eco.rst), so release 1.1 has no hand-off set,
-views or figures of its own. The figures below are release 1.0's.
+The ECO's database is signed off (runs/saturation-eco.rst, section
+Sign-off of run 15: SIGNOFF PASS, setup +10.48 ps at SS, hold +5.26 ps at
+FF, 84.94 mW, 0.582% drop). The pair on its views is open only under the
+same four 'tool:' rows as release 1.0's pair, with the same figures to
+within 1 ps (section Open sign-off rows). The figures below are release
+1.0's.
 
 Block and hand-off set
 ----------------------

@@ -131,6 +131,13 @@ sat-views:
 sat-pair-flow:
 	$(MAKE) --no-print-directory pair-flow FXC_VIEWS=$(SAT_VIEWS) FXC_GDS=$(SAT_RESULTS)/6_final.gds PAIR_WORK=$(SAT_PAIR_WORK)
 
+# Release 1.1's Liberty views against release 1.0's, arc by arc, for the integration notes.
+.PHONY: sat-views-delta
+sat-views-delta:
+	for corner in ss tt ff; do \
+		echo "$$corner:"; python3 scripts/liberty_delta.py $(FXC_VIEWS_DIR)/fxc_$$corner.lib $(SAT_VIEWS)/fxc_$$corner.lib || exit 1; \
+	done
+
 # The own checks of the release, on the ECO's database, its chains, its views and the pair built on them.
 sat-routed-checks: $(SAT_TREE)/.applied
 	$(MAKE) scan-sim scan-sim-pair four-state FXC_SIM_ODB=$(SAT_RESULTS)/6_final.odb \

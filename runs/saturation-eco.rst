@@ -429,6 +429,10 @@ violations, 122,900 patches in the final DEF. The swap ECO found no endpoint
 under its targets (hold +5.85 ps at the fast corner alone) and the flow
 wrote the final report and GDS (6 min 54 s).
 
+Pictures of run 15 (``make sat-images``): runs/fxc-saturation-layout.png,
+the routed block as the flow draws it, and runs/fxc-saturation-cells.png,
+the 1,578 new cells on the block's outline.
+
 Sign-off of run 15
 ------------------
 

@@ -53,53 +53,59 @@ cells, SPEF, SDC, pin order, the NumPy model and its vector generator, and a
 manifest naming the run and commit of each file); nothing of it is
 committed.
 
-## Release 1.1 (in work, not released)
+## Release 1.1
 
 Release 1.1 adds a saturation flag for each accumulator set, shown in
 `STATUS.saturated`, and `ID` 0x4658_4302 (*Markethill-FXC interface*,
 section Saturation flags). It is made the way the requirements lay down for
 an ECO: the base keeps its RTL, bench and flow, the change is four patches
 under eco/ that `make sat-tree` applies to build/eco/tree, and the ECO stage
-(`make sat-synth sat-eco`, flow/fxc/saturation/) builds the change into a
-copy of release 1.0's hand-off database. Its own sign-off configuration is
-signoff/fxc_saturation.toml (the locked `fxc` limits, a `[frozen]` table and
-the ECO's goals), and signoff/fxc_pair_saturation.toml is the pair on its
-views. The state, from working runs at commits 9199af4 to 6259c4d on round
-9's build and then on this machine's rebuild of release 1.0
-(runs/saturation-eco.rst):
+(`make sat-synth sat-eco sat-finish`, flow/fxc/saturation/) builds the
+change into a copy of release 1.0's hand-off database. Its own sign-off
+configuration is signoff/fxc_saturation.toml (the locked `fxc` limits, a
+`[frozen]` table and the ECO's goals), and signoff/fxc_pair_saturation.toml
+is the pair on its views. The figures come from run 15 (the stage at
+commit 6259c4d with route.tcl of 37a4e55, run on this machine's rebuild of
+release 1.0), signed off at commit d4454f8 (runs/saturation-eco.rst):
 
-- Done: the patched specification, model, vectors, bench and RTL. The
-  patched copy passes sign-off's lock, design, bench, coverage and mutants
-  at both levels (the block's bench with its twelfth run, `saturation`), and
-  the patched bench fails on the release 1.0 RTL. CI runs these beside the
-  other function checks.
-- Done: the ECO's plan (43 registers and 1,474 gates from the patched
-  synthesis), placement in filler spread to at most 6% of each 5 um bin
-  with no other cell moved, the sweep of 115 dead cells, clock and scan
-  joins, and 61 hold cells.
-- Base: release 1.0 rebuilt from an empty build folder at 49a73b7 gave
-  round 9's sign-off figures to the digit (`fxc` SIGNOFF PASS, 30 checks,
-  record 20 of 20; the pair open only under its four 'tool:' rows).
-- Open: the ECO's routing keeps too little of release 1.0. Run 14 (commit
-  aba581f) routes in a session of its own with every net's guides, frees the
-  pins that stopped the router (DRT-1231), and takes the tree's non-default
-  rule off the kept nets while it runs: the router converged in five passes
-  (21 min, 0 violations, setup +10.66 ps, hold +0.94 ps on the stage's
-  extraction). Its sign-off run (runs/saturation-signoff-1.txt) ended
-  SIGNOFF FAIL with 24 checks passed, equiv, bench, gatesim, mutants,
-  frozen and slack (setup +10.67 ps, hold +5.57 ps) among them, but it
-  counted 48,348 nets rerouted (goal at most 4,665) and found minimum-area
-  and V1-enclosure faults on M2 that the router's check did not. Read on one
-  untouched net (`_000021_`), the router wrote back a net it kept with its segments
-  and vias as they were but without their M2 patches; 7 M2 shapes are
-  missing from the GDS, a new gate read `core_rst_n` unbuffered and an
-  n-well had no tap. The last two are fixed in the stage (6259c4d) but not
-  yet run through routing. The next step is to give the kept nets their
-  patches back after the router and count the nets it really moved.
-- Not run until the route keeps the base: a passing sign-off run of 1.1,
-  the own checks on the ECO database, its views, the pair on them, the
-  hand-off set of 1.1, a clean `make signoff` through the ECO and
-  `signoff run --release` of 1.1.
+- `fxc_saturation`: **SIGNOFF PASS**, 29 checks, recorded with `--record`
+  (runs/signoff.csv): equivalence against the patched copy's synthesis,
+  bench 16 of 16, gatesim, coverage and mutants on the patched copy, timing
+  in both modes (setup +10.48 ps at SS, hold +5.26 ps at FF), DRC, LVS,
+  drop (0.582%), frozen (pins, pin order, outline, placement and clock
+  tree), and the ECO's goals set from the patch before the run: cells added
+  1,578 (at most 1,725), cells moved 0, nets rerouted 3,740 (at most 4,665).
+  The router routed the 3,073 changed nets in 17 min 41 s on eight threads
+  (five passes, 6,114 violations after the first against round 9's 23,666)
+  and kept release 1.0's wires and patches on 68,060 nets
+  (runs/saturation-route.txt).
+- `fxc_pair_saturation` on the ECO's views: SIGNOFF OPEN with 25 checks
+  passed, open only under its four 'tool:' rows, which are release 1.0's
+  pair rows with this run's figures (hold -170.9 ps, output setup -19.2 ps,
+  1.55% and 2.02%).
+- Own checks on the ECO database: scan shift passes on one copy and on two
+  with either copy's clock 30 ps late (chains of 1,555, 1,551, 1,550,
+  1,539, 1,538 x3, 1,539 and 53 flops). The rest of `make
+  sat-routed-checks` (four-state, Liberty against STA, clock insertion,
+  pair timing): see section What is closed and what is open.
+- The hand-off set of 1.1 (`make sat-handoff-set`) was built; its manifest
+  names the four patches. doc/integration.rst, section Release 1.1, states
+  what changed for chip integration.
+- CI runs the patched copy's vectors and function sign-off beside the other
+  steps.
+
+- `signoff run signoff/fxc_saturation.toml --release` on run 15's database,
+  in the checkout of d4454f8: **SIGNOFF PASS**, 30 checks, record 20 of 20,
+  nothing left out (runs/saturation-release.txt). `fxc_saturation` is
+  signed off for release 1.1, whose commit is the one that adds this
+  release note.
+
+Open for release 1.1: one `make signoff` from a clean checkout that
+rebuilds the base and then the ECO in a single run. Run 15's ECO ran on
+this machine's rebuild of release 1.0 from an empty build folder (49a73b7,
+round 9's figures to the digit), its ECO stage at 6259c4d and its route at
+37a4e55; the stages are separate make runs, not one uninterrupted
+`make signoff`.
 
 ## Targets and results
 
@@ -159,13 +165,10 @@ machine of round 9 at 6b84b9f, the commit of release 1.0, and 31 minutes for
 fourteen steps, release 1.1's patched copy included, at 5bbedb4 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
-- Release 1.1 is not released: its ECO route drops the M2 patches of the
-  nets it keeps (48,348 nets counted as rerouted against a goal of 4,665)
-  and its sign-off run fails
-  routing, DRC, LVS, electrical and goals, so it has no views, pair or clean
-  `make signoff` through the ECO (section Release 1.1 above,
-  runs/saturation-eco.rst). `make signoff` goes on from release 1.0 to the
-  ECO, routes it (run 14's stage) and fails at the ECO's sign-off.
+- Release 1.1: `fxc_saturation` is signed off on run 15 (SIGNOFF PASS,
+  29 checks) and its pair is open only under its 'tool:' rows, but neither
+  has yet been rebuilt by one `make signoff` from a clean checkout through
+  the base and the ECO (section Release 1.1).
 - `fxc_pair` is not signed off. Its whole sign-off on round 9 ends SIGNOFF OPEN with 25 checks passed, every failure under one of its four 'tool:' rows (runs/round-9.rst). Its four 'tool:' rows
   are limits of the sign-off command, not of the design: the outer ports'
   budgets count from the top's clock pin (hold -170.1 ps at SS on an outer
@@ -191,7 +194,8 @@ release 1.1's patched copy (after `make sat-vectors`), the
 four-copy row bench, a planted bench error that must end with a non-zero
 status, the flow of `fxc` through global placement with its own checks,
 `signoff run --early` on the placed `fxc` and on the synthesized `fxc_pair`,
-and the floorplan check (`scripts/check_floorplan.py`).
+the floorplan check (`scripts/check_floorplan.py`), and the ECO's wire
+sorter on small DEFs (`tests/own/wire_diff_cases.py`).
 
 Tools it needs, all used where they are installed: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off),
@@ -223,6 +227,7 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy, and pytest
 | `make pair-bumps` | the pair's drop analysis at its bump array, and the bump list that sign-off reads |
 | `make sat-tree`, `make sat-vectors` | release 1.1's patched copy of the sources in build/eco/tree, with design files in build/eco; its vectors written again and its model's tests |
 | `make sat-synth`, `make sat-eco`, `make sat-route`, `make sat-frozen` | the patched copy synthesized with the base's script; the ECO on release 1.0's hand-off database (`saturation` variant) to its global route (6_0_sat_grt.odb), then its detailed route in sessions of their own; the `[frozen]` table of the ECO's configuration from the ECO's record |
+| `make sat-views-delta` | release 1.1's Liberty views against release 1.0's, arc by arc (scripts/liberty_delta.py) |
 | `make sat-images`, `make sat-router-probe` | the routed ECO block's picture and a map of its new cells (runs/); the router probe on the flow's example design (flow/fxc/saturation/probe) |
 | `make sat-finish`, `make sat-views`, `make sat-pair-flow`, `make sat-routed-checks`, `make sat-handoff-set` | the swap ECO and finishing of the ECO database, its views, the pair on them, the own checks and the hand-off set of release 1.1 |
-| `make signoff` | the block to GDS with its ECO, its views and the pair's flow from a clean checkout; then side by side the block's `signoff run` (faults planted), every own check and the hand-off set, and the pair's `signoff run --record` after the block's; then release 1.1: the patched copy's synthesis, the ECO and its finishing, its views and pair, and the same runs and checks on them (mk/saturation.mk) |
+| `make signoff` | the block to GDS with its swap ECO from a clean checkout; then side by side release 1.0's runs (its views and the pair's flow, then the block's `signoff run` with faults planted, every own check, the hand-off set, and the pair's `signoff run --record` after the block's) and release 1.1's (the patched copy's synthesis, the ECO and its finishing, the check of the committed `[frozen]` table, its views and pair, and the same runs and checks on them, mk/saturation.mk) |
