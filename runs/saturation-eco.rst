@@ -464,3 +464,56 @@ bench, gatesim       16 of 16, 24 of 24
 mutants, coverage    96.7% of mutants, 99.9% of lines, 99.3% of branches
 ==================== ==========================================================
 
+The pair on run 15's views (``signoff run signoff/fxc_pair_saturation.toml
+-j 4 --record``, after the block's run, 53 min 14 s for the three make
+targets side by side): SIGNOFF OPEN with 25 checks passed, open only under
+its four 'tool:' rows, whose figures are release 1.0's pair's to within
+1 ps: hold -170.9 ps at SS (-130.5 ps at FF) on ``scan_in[2]``, output
+setup -19.2 ps on ``u_east/stream_out_head[6]``, 227 seam nets without
+wire, drop 1.55% and 2.02% under the point load.
+
+Release run: ``signoff run signoff/fxc_saturation.toml --release -j 5``
+on the same database ended **SIGNOFF PASS** with 30 checks, record 20 of
+20, in 22 min 59 s (runs/saturation-release.txt).
+
+Own checks on the ECO database
+------------------------------
+
+``make sat-routed-checks`` on run 15 (34 min 18 s, beside the release
+run; the first attempt inside the recorded run had run the four-state bench
+of release 1.0, which failed on ``ID`` as it should, and the bench patch now
+carries the four-state bench's ID):
+
+============================== ===============================================
+Check                          Result
+============================== ===============================================
+Scan shift                     all nine chains on one copy, and on two copies
+                               with either copy's clock 30 ps late
+Four-state                     the patched RTL and the ECO's netlist: no
+                               unknown output
+Liberty against STA            every arc within 10 ps at SS, TT and FF; the
+                               largest difference 1.73 ps (clock-to-output of
+                               ``chain_out_data[41]`` at SS)
+Clock insertion                ``core_clk`` 270.5 to 315.6 ps over 12,350
+                               flops (cap 350 ps), ``apb_clk`` 111.3 to 116.4
+                               ps, ports 272.9 to 309.7 ps
+Utilization, SLVT share,       pass (53.6%, 2.9%, 3 cycles in each copy)
+stream latency
+Flat timing of the pair        setup and hold met in both modes at SS and FF
+                               with ``core_clk`` 30 ps apart either way
+Abutment                       227 seam pairs meet, pin order agrees with the
+                               LEF
+``make pair-timing``           every path between the copies met: worst hold
+                               +89.2 ps at FF, worst setup +253.1 ps at SS,
+                               with either copy late
+============================== ===============================================
+
+What was not run
+----------------
+
+One ``make signoff`` from a clean checkout through the base and the ECO.
+Run 15's pieces ran as separate make runs on this machine's rebuild of
+release 1.0 (section Base rebuild): ``make sat-eco`` at 6259c4d (stopped
+after its global route in the earlier session), ``make sat-route`` and
+``make sat-finish`` at 37a4e55, and the sign-off runs and own checks at
+d4454f8.

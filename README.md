@@ -83,22 +83,30 @@ release 1.0), signed off at commit d4454f8 (runs/saturation-eco.rst):
   passed, open only under its four 'tool:' rows, which are release 1.0's
   pair rows with this run's figures (hold -170.9 ps, output setup -19.2 ps,
   1.55% and 2.02%).
-- Own checks on the ECO database: scan shift passes on one copy and on two
-  with either copy's clock 30 ps late (chains of 1,555, 1,551, 1,550,
-  1,539, 1,538 x3, 1,539 and 53 flops). The rest of `make
-  sat-routed-checks` (four-state, Liberty against STA, clock insertion,
-  pair timing): see section What is closed and what is open.
+- Own checks on the ECO database (`make sat-routed-checks`), all passing:
+  scan shift on one copy and on two with either copy's clock 30 ps late
+  (chains of 1,555, 1,551, 1,550, 1,539, 1,538 x3, 1,539 and 53 flops),
+  four-state on the patched RTL and the ECO netlist, Liberty within 1.73 ps
+  of the block's STA, clock insertion 270.5 to 315.6 ps, flat timing of the
+  pair in both modes, the abutment check, and `make pair-timing` (every
+  path between the copies met, hold +89.2 ps at FF).
 - The hand-off set of 1.1 (`make sat-handoff-set`) was built; its manifest
   names the four patches. doc/integration.rst, section Release 1.1, states
   what changed for chip integration.
 - CI runs the patched copy's vectors and function sign-off beside the other
   steps.
-
 - `signoff run signoff/fxc_saturation.toml --release` on run 15's database,
   in the checkout of d4454f8: **SIGNOFF PASS**, 30 checks, record 20 of 20,
   nothing left out (runs/saturation-release.txt). `fxc_saturation` is
-  signed off for release 1.1, whose commit is the one that adds this
-  release note.
+  signed off for release 1.1.
+
+Release 1.1 is commit 5c7bcf2. Its patches, ECO stage and sign-off
+configurations are those of d4454f8; run 15's stage scripts are unchanged
+from 37a4e55 to d4454f8, and the sign-off runs above read the files of
+d4454f8.
+5c7bcf2 adds records, this note and a comparison script for the views
+(`make sat-views-delta`), none of which the build or sign-off reads. The
+history carries no tags: each release is named by its commit.
 
 Open for release 1.1: one `make signoff` from a clean checkout that
 rebuilds the base and then the ECO in a single run. Run 15's ECO ran on
