@@ -508,6 +508,11 @@ Abutment                       227 seam pairs meet, pin order agrees with the
                                with either copy late
 ============================== ===============================================
 
+Hand-off set of release 1.1: ``make sat-handoff-set`` at 177e542 wrote
+build/handoff-saturation from run 15's database and views; its manifest,
+which names the four patches and the make target of each file, is in
+runs/saturation-handoff.txt.
+
 What was not run
 ----------------
 

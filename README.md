@@ -91,7 +91,7 @@ release 1.0), signed off at commit d4454f8 (runs/saturation-eco.rst):
   pair in both modes, the abutment check, and `make pair-timing` (every
   path between the copies met, hold +89.2 ps at FF).
 - The hand-off set of 1.1 (`make sat-handoff-set`) was built; its manifest
-  names the four patches. doc/integration.rst, section Release 1.1, states
+  (runs/saturation-handoff.txt) names the four patches. doc/integration.rst, section Release 1.1, states
   what changed for chip integration.
 - CI runs the patched copy's vectors and function sign-off beside the other
   steps.
