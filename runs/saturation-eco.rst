@@ -513,12 +513,43 @@ build/handoff-saturation from run 15's database and views; its manifest,
 which names the four patches and the make target of each file, is in
 runs/saturation-handoff.txt.
 
+ECO rebuilt from a clean checkout
+---------------------------------
+
+A fresh clone of d4454f8, with a build folder that held only release 1.0's
+flow results from this machine's rebuild (build/flow/fxc, the base and
+``eco`` variants copied with their dates, the ECO's variant left out), ran
+``make sat-signoff`` with an empty HOME and only the machine's tools on
+PATH: the patched copy's synthesis, the ECO stage, its route and finishing,
+the check of the committed ``[frozen]`` table, the views, the pair's flow,
+both sign-offs, the own checks and the hand-off set, in 95 min 4 s beside
+the release run and the own checks of the working build.
+
+- The route repeated run 15 pass for pass (6,114, 624, 523, 37 and 0
+  violations), and the nets sorted the same way (68,060 the same, 295 kept
+  nets moved, 1,417 changed, 1,578 new).
+- ``fxc_saturation``: SIGNOFF PASS, 29 checks, record 20 of 20 against the
+  row written from run 15 (setup +10.48 ps, hold +5.26 ps, nets rerouted
+  3,740); ``lock`` not applicable, as the clone has no lock beside it.
+- ``fxc_pair_saturation``: SIGNOFF OPEN, 24 passed, open only under its four
+  'tool:' rows (``lock`` not applicable).
+- Every own check of ``make sat-routed-checks`` passed.
+- The hand-off set's LEF, Liberty views, netlists, SDC, pin order, model and
+  generator have the working build's checksums; the SPEF differs only in
+  its date line, and the GDS in its header, with the same shapes on every
+  layer (read with klayout's Python module).
+
 What was not run
 ----------------
 
-One ``make signoff`` from a clean checkout through the base and the ECO.
-Run 15's pieces ran as separate make runs on this machine's rebuild of
-release 1.0 (section Base rebuild): ``make sat-eco`` at 6259c4d (stopped
-after its global route in the earlier session), ``make sat-route`` and
-``make sat-finish`` at 37a4e55, and the sign-off runs and own checks at
-d4454f8.
+One ``make signoff`` from a clean checkout through the base and the ECO in
+a single run. Run 15's pieces ran as separate make runs on this machine's
+rebuild of release 1.0 (section Base rebuild): ``make sat-eco`` at 6259c4d
+(which ends at its global route), ``make sat-route`` and ``make
+sat-finish`` at 37a4e55, and the sign-off runs and own checks at d4454f8;
+the ECO's whole chain then repeated from a clean checkout on the rebuilt
+base (section ECO rebuilt from a clean checkout), and the base had repeated
+round 9 from an empty build folder. The two halves have not run as one
+``make signoff``, so its wall time is not known (estimated from the pieces:
+86 min for the base to its hand-off database, then about 95 min for the
+ECO's chain beside release 1.0's sign-offs).

@@ -108,12 +108,19 @@ d4454f8.
 (`make sat-views-delta`), none of which the build or sign-off reads. The
 history carries no tags: each release is named by its commit.
 
+The ECO's whole chain (`make sat-signoff`) then ran again from a fresh
+clone of d4454f8 with an empty HOME, on a build folder that held only
+release 1.0's flow results, in 95 minutes: the route repeated run 15 pass
+for pass, `fxc_saturation` ended SIGNOFF PASS with record 20 of 20, the pair
+open only under its 'tool:' rows, every own check passed, and the hand-off
+files matched the working build's (runs/saturation-eco.rst, section ECO
+rebuilt from a clean checkout).
+
 Open for release 1.1: one `make signoff` from a clean checkout that
-rebuilds the base and then the ECO in a single run. Run 15's ECO ran on
-this machine's rebuild of release 1.0 from an empty build folder (49a73b7,
-round 9's figures to the digit), its ECO stage at 6259c4d and its route at
-37a4e55; the stages are separate make runs, not one uninterrupted
-`make signoff`.
+rebuilds the base and then the ECO in a single run, with its wall time. The
+base repeated round 9 from an empty build folder (49a73b7) and the ECO's
+chain repeated from a clean checkout on that base, but the two have not run
+as one `make signoff`.
 
 ## Targets and results
 
@@ -173,10 +180,10 @@ machine of round 9 at 6b84b9f, the commit of release 1.0, and 31 minutes for
 fourteen steps, release 1.1's patched copy included, at 5bbedb4 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
-- Release 1.1: `fxc_saturation` is signed off on run 15 (SIGNOFF PASS,
-  29 checks) and its pair is open only under its 'tool:' rows, but neither
-  has yet been rebuilt by one `make signoff` from a clean checkout through
-  the base and the ECO (section Release 1.1).
+- Release 1.1: `fxc_saturation` is signed off (release run SIGNOFF PASS,
+  30 checks) and its pair is open only under its 'tool:' rows; one
+  `make signoff` from a clean checkout through the base and the ECO in a
+  single run has not been made (section Release 1.1).
 - `fxc_pair` is not signed off. Its whole sign-off on round 9 ends SIGNOFF OPEN with 25 checks passed, every failure under one of its four 'tool:' rows (runs/round-9.rst). Its four 'tool:' rows
   are limits of the sign-off command, not of the design: the outer ports'
   budgets count from the top's clock pin (hold -170.1 ps at SS on an outer
