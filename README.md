@@ -103,10 +103,12 @@ release 1.0), signed off at commit d4454f8 (runs/saturation-eco.rst):
 Release 1.1 is commit 5c7bcf2. Its patches, ECO stage and sign-off
 configurations are those of d4454f8; run 15's stage scripts are unchanged
 from 37a4e55 to d4454f8, and the sign-off runs above read the files of
-d4454f8.
-5c7bcf2 adds records, this note and a comparison script for the views
-(`make sat-views-delta`), none of which the build or sign-off reads. The
-history carries no tags: each release is named by its commit.
+d4454f8. 5c7bcf2 adds records, this note and a comparison script for the
+views with its make target (`make sat-views-delta`), which no other target
+and no sign-off run uses. The
+history carries no tags: each release is named by its commit. The commits
+after 5c7bcf2 add records of release 1.1 and change no file that the build
+or sign-off reads.
 
 The ECO's whole chain (`make sat-signoff`) then ran again from a fresh
 clone of d4454f8 with an empty HOME, on a build folder that held only
