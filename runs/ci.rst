@@ -128,7 +128,7 @@ and fails on a chain without one.
 Later dry runs
 --------------
 
-Five more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
+Six more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
 every step, the first three with a flow run and sign-off runs of other work on the
 machine at the same time (at 44b802b, a detailed route on twelve threads):
 
@@ -140,6 +140,7 @@ b8651c7   12    12 pass  1,373 s     flow_place 1,296 s, then fxc early
 44b802b   12    12 pass  1,275 s     flow_place 1,198 s, then fxc early
 6b84b9f   12    12 pass  2,044 s     flow_place 1,912 s, then fxc early
 5bbedb4   14    14 pass  1,830 s     flow_place 1,713 s, then fxc early
+12fde59   15    15 pass  950 s       flow_place 890 s, then fxc early
 ========= ===== ======== =========== ====================================
 
 The dry run at 6b84b9f, the commit of release 1.0, ran alone on the machine
@@ -154,6 +155,10 @@ written again and its model's tests, 14 s) and ``signoff_sat_function``
 (lock, design, bench, mutants and coverage of that copy, 423 s). The dry run
 at 5bbedb4 ran at a lower priority beside the ECO's detailed route on eight
 threads, on the machine of round 9.
+
+From 37a4e55 on, a fifteenth step (``wire_diff``, under a second) runs the
+ECO's wire sorter on the small DEFs of tests/cases/wire_diff. The dry run
+at 12fde59 ran alone on this machine, after the ECO's runs had ended.
 
 Not checked
 -----------
