@@ -126,12 +126,16 @@ PAIR_SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
 signoff: handoff
-	$(MAKE) --no-print-directory -k -j2 signoff-base sat-signoff
+	$(MAKE) --no-print-directory -k -j2 base-signoffs sat-signoff
 
 # Release 1.0's sign-offs, own checks and hand-off set; release 1.1's ECO starts beside them from
-# the same hand-off database (mk/saturation.mk).
-.PHONY: signoff-base
+# the same hand-off database (mk/saturation.mk). The hand-off run is phony and its swap ECO rewrites
+# the hand-off database, so base-signoffs leaves it out: make signoff runs it once, before both.
+.PHONY: signoff-base base-signoffs
 signoff-base: handoff
+	$(MAKE) --no-print-directory base-signoffs
+
+base-signoffs:
 	$(MAKE) --no-print-directory views pair-flow
 	$(MAKE) --no-print-directory -k -j3 signoff-pair routed-checks handoff-set
 
