@@ -131,12 +131,14 @@ signoff: handoff
 # Release 1.0's sign-offs, own checks and hand-off set; release 1.1's ECO starts beside them from
 # the same hand-off database (mk/saturation.mk). The hand-off run is phony and its swap ECO rewrites
 # the hand-off database, so base-signoffs leaves it out: make signoff runs it once, before both.
+# The pair's flow reads the views, so the two are made one after the other (-j1): under make
+# signoff's -j2 they would otherwise start together.
 .PHONY: signoff-base base-signoffs
 signoff-base: handoff
 	$(MAKE) --no-print-directory base-signoffs
 
 base-signoffs:
-	$(MAKE) --no-print-directory views pair-flow
+	$(MAKE) --no-print-directory -j1 views pair-flow
 	$(MAKE) --no-print-directory -k -j3 signoff-pair routed-checks handoff-set
 
 signoff-fxc: views pair-flow

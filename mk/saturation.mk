@@ -182,8 +182,9 @@ signoff-sat: sat-tree
 signoff-sat-pair: signoff-sat
 	signoff run signoff/fxc_pair_saturation.toml -j $(PAIR_SIGNOFF_JOBS) $(SAT_PAIR_SIGNOFF_ARGS)
 
+# The pair's flow reads the views, so the three are made in order (-j1), also under make signoff's -j2.
 sat-signoff: sat-build
-	$(MAKE) --no-print-directory sat-frozen-check sat-views sat-pair-flow
+	$(MAKE) --no-print-directory -j1 sat-frozen-check sat-views sat-pair-flow
 	$(MAKE) --no-print-directory -k -j3 signoff-sat-pair sat-routed-checks sat-handoff-set
 
 # FROZEN TABLE
