@@ -55,6 +55,7 @@ P6    pair to GDS (27)   -18.5     0           -170.1 0          0     n/r      
 S1    ECO route (28)     n/r       n/r         n/r    n/r        1,728 n/r           runs/saturation-eco.rst
 S2    ECO route (29)     +10.7     0           +5.6   n/a        0     10,801        runs/saturation-eco.rst
 S3    ECO sign-off (30)  +10.5     0           +5.3   n/a        0     10,801        runs/saturation-eco.rst
+S4    make signoff (31)  +10.5     0           +5.3   n/a        0     10,801        runs/release-1.1-signoff.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -159,6 +160,9 @@ faults.
 \(30) Run 15 of runs/saturation-eco.rst: the stage writes its database
 before the extraction. Timing from the configuration's sign-off run, which
 ends SIGNOFF PASS (nets rerouted 3,740, cells added 1,578, cells moved 0).
+\(31) One ``make signoff`` from a clean checkout of 7a80dfa that rebuilt
+release 1.0 and then the ECO (runs/release-1.1-signoff.rst): the ECO's
+figures equal run 15's, and release 1.0's equal round 9's.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

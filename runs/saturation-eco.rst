@@ -542,14 +542,7 @@ the release run and the own checks of the working build.
 What was not run
 ----------------
 
-One ``make signoff`` from a clean checkout through the base and the ECO in
-a single run. Run 15's pieces ran as separate make runs on this machine's
-rebuild of release 1.0 (section Base rebuild): ``make sat-eco`` at 6259c4d
-(which ends at its global route), ``make sat-route`` and ``make
-sat-finish`` at 37a4e55, and the sign-off runs and own checks at d4454f8;
-the ECO's whole chain then repeated from a clean checkout on the rebuilt
-base (section ECO rebuilt from a clean checkout), and the base had repeated
-round 9 from an empty build folder. The two halves have not run as one
-``make signoff``, so its wall time is not known (estimated from the pieces:
-86 min for the base to its hand-off database, then about 95 min for the
-ECO's chain beside release 1.0's sign-offs).
+Nothing of this record's list is left: the single ``make signoff`` from a
+clean checkout through the base and the ECO, which had not been run when
+run 15 was recorded, ran at 7a80dfa in 3 h 16 min and is recorded in
+runs/release-1.1-signoff.rst.
