@@ -107,8 +107,9 @@ d4454f8. 5c7bcf2 adds records, this note and a comparison script for the
 views with its make target (`make sat-views-delta`), which no other target
 and no sign-off run uses. The
 history carries no tags: each release is named by its commit. The commits
-after 5c7bcf2 add records of release 1.1 and change no file that the build
-or sign-off reads.
+after 5c7bcf2 add records of release 1.1; two of them (de8b074, 7a80dfa)
+change the order in which `make signoff` runs its targets, and none changes
+a stage script, a design file or a sign-off configuration.
 
 The ECO's whole chain (`make sat-signoff`) then ran again from a fresh
 clone of d4454f8 with an empty HOME, on a build folder that held only
@@ -118,11 +119,21 @@ open only under its 'tool:' rows, every own check passed, and the hand-off
 files matched the working build's (runs/saturation-eco.rst, section ECO
 rebuilt from a clean checkout).
 
-Open for release 1.1: one `make signoff` from a clean checkout that
-rebuilds the base and then the ECO in a single run, with its wall time. The
-base repeated round 9 from an empty build folder (49a73b7) and the ECO's
-chain repeated from a clean checkout on that base, but the two have not run
-as one `make signoff`.
+One `make signoff` then ran from a fresh clone of 7a80dfa, with an empty
+build folder and an empty HOME, and rebuilt release 1.0 and then the ECO in
+a single run, in **3 h 16 min** with status 0 (runs/release-1.1-signoff.rst):
+`fxc` SIGNOFF PASS with every figure equal to round 9's (setup +11.50 ps,
+hold +4.47 ps, 10,633.8 um2, 470,968 um, 84.79 mW, 0.553%; faults 10 of
+10, record 20 of 20), `fxc_saturation` SIGNOFF PASS with run 15's figures
+and its goals met, both pairs SIGNOFF OPEN only under their 'tool:' rows,
+every own check passing on both releases, and both hand-off sets built. In
+the clone the lock check is not applicable (no locked set beside it), so
+the blocks count 29 checks; it passes in the working checkout at the same
+commit. `signoff run signoff/fxc_saturation.toml --release` in that clone
+ended **SIGNOFF PASS**, record 20 of 20. A first clean attempt at e6ea40a
+ran the base's swap ECO twice and started the pair's flow before the views
+were written; de8b074 and 7a80dfa fix that order, and nothing of the
+attempt is used.
 
 ## Targets and results
 
@@ -183,10 +194,10 @@ fourteen steps, release 1.1's patched copy included, at 5bbedb4, and 16
 minutes for fifteen steps on an idle machine at 12fde59 (runs/ci.rst).
 
 Open (sign-off items also in signoff/pending):
-- Release 1.1: `fxc_saturation` is signed off (release run SIGNOFF PASS,
-  30 checks) and its pair is open only under its 'tool:' rows; one
-  `make signoff` from a clean checkout through the base and the ECO in a
-  single run has not been made (section Release 1.1).
+- Release 1.1: `fxc_saturation` is signed off (release runs SIGNOFF PASS,
+  in the working checkout and in a clean clone through one `make signoff`
+  of both releases); its pair is open only under its 'tool:' rows
+  (section Release 1.1).
 - `fxc_pair` is not signed off. Its whole sign-off on round 9 ends SIGNOFF OPEN with 25 checks passed, every failure under one of its four 'tool:' rows (runs/round-9.rst). Its four 'tool:' rows
   are limits of the sign-off command, not of the design: the outer ports'
   budgets count from the top's clock pin (hold -170.1 ps at SS on an outer
