@@ -113,26 +113,19 @@ handoff:
 	$(MAKE) --no-print-directory eco-swap
 
 # SIGN-OFF
-# Release 1.0 and then the ECO of release 1.1 (mk/saturation.mk) are built and signed off.
-# Both levels are rebuilt to GDS, the block's views are written, and the sign-off command and the
-# own checks run on the routed results. The hand-off, the views and the pair come first; then the
-# block's sign-off, the routed checks and the hand-off set run side by side, and the pair's sign-off
-# follows the block's, whose verdict its levels check reads. The block's sign-off plants the own
-# checks' faults, some of which read the views and the pair's results. The pair's figures are
-# recorded in runs/signoff.csv. Each sign-off run writes to build/signoff/NAME.
+# make signoff builds and signs off release 1.2 (mk/release12.mk): the block from the patched
+# sources to GDS with its swap ECO, its views and the pair's flow, then side by side the pair's
+# sign-off after the block's, the own checks and the hand-off set. make signoff-base does the same
+# for release 1.0 from rtl/, and plants the own checks' faults in the block's run, some of which
+# read the views and the pair's results. Each sign-off run writes to build/signoff/NAME.
 FXC_SIGNOFF_JOBS ?= 6
 PAIR_SIGNOFF_JOBS ?= 4
 PAIR_SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff signoff-fxc signoff-pair routed-checks
-signoff: handoff
-	$(MAKE) --no-print-directory -k -j2 base-signoffs sat-signoff
+signoff: r12-signoff
 
-# Release 1.0's sign-offs, own checks and hand-off set; release 1.1's ECO starts beside them from
-# the same hand-off database (mk/saturation.mk). The hand-off run is phony and its swap ECO rewrites
-# the hand-off database, so base-signoffs leaves it out: make signoff runs it once, before both.
-# The pair's flow reads the views, so the two are made one after the other (-j1): under make
-# signoff's -j2 they would otherwise start together.
+# The pair's flow reads the views, so the two are made one after the other (-j1).
 .PHONY: signoff-base base-signoffs
 signoff-base: handoff
 	$(MAKE) --no-print-directory base-signoffs

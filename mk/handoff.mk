@@ -23,6 +23,7 @@ HANDOFF_COPIES = \
 HANDOFF_SOURCES ?=
 HANDOFF_PATCHES ?=
 HANDOFF_SOURCE_KIND = $(if $(HANDOFF_SOURCES),patched,source)
+HANDOFF_TREE_TARGET ?= sat-tree
 # The make target that wrote the GDS: the base's hand-off run, or an ECO's finishing.
 HANDOFF_GDS_TARGET ?= handoff
 
@@ -70,7 +71,7 @@ handoff-pack:
 				origin="repository $$source"; \
 				git diff --quiet HEAD -- $$source || origin="$$origin, edited after the commit"; \
 			elif [ $$target = patched ]; then \
-				origin="make sat-tree, $$source"; \
+				origin="make $(HANDOFF_TREE_TARGET), $$source"; \
 			elif [ $$file = fxc_physical.v ]; then \
 				origin="make handoff-set, write_verilog -include_pwr_gnd of $$source"; \
 			else \

@@ -1,4 +1,7 @@
 # RELEASE 1.1: SATURATION FLAGS AS A FUNCTIONAL ECO
+# Release 1.2 is laid out from the patched sources (mk/release12.mk), which still take this file's
+# patches. The ECO stage below is kept as release 1.1 ran it and is no longer part of make signoff
+# or CI. make handoff followed by make sat-signoff rebuilds it, as make signoff did at 700dd9e.
 # The base (rtl/, tb/, designs/ and the flow) stays as released. The change is a set of patches,
 # applied in this order to a copy of the sources in SAT_TREE. The copy's design files name their
 # sources under SAT_DIR, so that sign-off reads the patched RTL, bench and vectors.

@@ -12,14 +12,14 @@ PAIR_FUNCTION_CORES=4
 FXC_EARLY_CORES=6
 PAIR_EARLY_CORES=2
 PAIR_SYNTH_CORES=1
-SAT_FUNCTION_CORES=3
+R12_FUNCTION_CORES=3
 
 LOGS=build/ci
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.result
 STEPS=(model vectors unit signoff_fxc_function signoff_pair_function row_bench bench_exit
-  flow_place check_floorplan signoff_fxc_early pair_synth signoff_pair_early sat_vectors signoff_sat_function
-  wire_diff)
+  flow_place check_floorplan signoff_fxc_early pair_synth signoff_pair_early r12_vectors update_queue
+  signoff_r12_function wire_diff)
 begin=$(date +%s)
 
 # Each step leaves its exit status and time in NAME.result. A step without one is a failure.
@@ -64,11 +64,13 @@ FUNCTION_CHECKS=lock,design,bench,mutants,coverage
   wait
 ) &
 
-# PATCHED COPY OF RELEASE 1.1
-# The copy's model, vectors and bench, on the copy's own vectors.
+# PATCHED COPY OF RELEASE 1.2
+# The copy's model, vectors and bench, on the copy's own vectors, and the depth of the banks'
+# update queue.
 (
-  step sat_vectors make --no-print-directory sat-vectors
-  step signoff_sat_function signoff run signoff/fxc_saturation.toml -j "$SAT_FUNCTION_CORES" --only "$FUNCTION_CHECKS"
+  step r12_vectors make --no-print-directory r12-vectors
+  step update_queue make --no-print-directory r12-queue
+  step signoff_r12_function signoff run signoff/fxc_r12.toml -j "$R12_FUNCTION_CORES" --only "$FUNCTION_CHECKS"
 ) &
 
 # UNIT AND ROW BENCHES
