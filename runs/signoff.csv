@@ -45,6 +45,24 @@ fxc_pair_saturation,setup_slack_ns,-0.019172
 fxc_pair_saturation,synth_cells,638
 fxc_pair_saturation,timed_endpoints,1595
 fxc_pair_saturation,wire_length_um,11174.2
+fxc_r12,bench_burst_cycles,96
+fxc_r12,bench_drain_cycles,5762
+fxc_r12,bench_stream_latency_cycles,3
+fxc_r12,bench_zoom_burst_cycles,304
+fxc_r12,cell_area_um2,10916.6
+fxc_r12,core_area_um2,35090
+fxc_r12,die_area_um2,36438.3
+fxc_r12,excepted_endpoints,3610
+fxc_r12,exceptions,14
+fxc_r12,hold_slack_ns,0.003988
+fxc_r12,max_delays_ns,11
+fxc_r12,period_ns,1
+fxc_r12,power_mw,84.936
+fxc_r12,setup_slack_ns,0.031783
+fxc_r12,stream_latency_spread_cycles,0
+fxc_r12,synth_cells,67493
+fxc_r12,timed_endpoints,54314
+fxc_r12,wire_length_um,471838
 fxc_saturation,bench_burst_cycles,96
 fxc_saturation,bench_drain_cycles,5762
 fxc_saturation,bench_stream_latency_cycles,3
