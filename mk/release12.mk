@@ -52,9 +52,20 @@ R12_PAIR_RESULTS = $(R12_PAIR_WORK)/results/asap7/fxc_pair/base/
 R12_CHECKS = build/r12-checks
 R12_FLOW_ARGS = FXC_WORK=$(R12_WORK) FXC_RTL_DIR=$(R12_RTL)
 
-.PHONY: r12-handoff r12-views r12-pair-flow r12-routed-checks r12-handoff-set r12-images
+# The tree left the nine drain address flops of pair 2 behind their own clock gate 7 ps ahead of
+# the rest, and the spread of insertion at 81.7 ps, over the 80 ps target (runs/release-1.2.rst).
+# The swap ECO gives the gate's delay buffer and its branch's three buffers the next slower
+# flavour, which keeps their wires and brings the spread to 74.7 ps.
+R12_CLOCK_SLOWER = fxc_gate_delay_buffer_8 clkbuf_0_g_pair[2].u_accum.drain_gclk \
+	clkbuf_1_0__f_g_pair[2].u_accum.drain_gclk clkbuf_1_1__f_g_pair[2].u_accum.drain_gclk
+
+.PHONY: r12-handoff r12-eco-swap r12-views r12-pair-flow r12-routed-checks r12-handoff-set r12-images
 r12-handoff: r12-tree
-	$(MAKE) --no-print-directory handoff $(R12_FLOW_ARGS)
+	$(MAKE) --no-print-directory handoff $(R12_FLOW_ARGS) FXC_SWAP_CLOCK_SLOWER='$(R12_CLOCK_SLOWER)'
+
+# The swap ECO and finishing alone, from the routed database of the hand-off run.
+r12-eco-swap:
+	$(MAKE) --no-print-directory eco-swap $(R12_FLOW_ARGS) FXC_SWAP_CLOCK_SLOWER='$(R12_CLOCK_SLOWER)'
 
 r12-views:
 	$(MAKE) --no-print-directory views $(R12_FLOW_ARGS) FXC_VIEWS_DIR=$(R12_VIEWS) FXC_VIEWS_WORK=build/views/work-r12

@@ -15,6 +15,31 @@ set_propagated_clock [all_clocks]
 fxc_eco_read_parasitics $::env(FXC_ECO_SPEF)
 set before [fxc_eco_timing before]
 
+# CLOCK SKEW
+# The clock cells named in FXC_SWAP_CLOCK_SLOWER take the next slower flavour of their master
+# first, to bring a branch that the tree left early closer to the rest. The hold and setup swaps
+# below then time the result.
+set skew_swaps {}
+foreach name [expr {[info exists ::env(FXC_SWAP_CLOCK_SLOWER)] ? $::env(FXC_SWAP_CLOCK_SLOWER) : ""}] {
+  set db_inst [[ord::get_db_block] findInst $name]
+  if {$db_inst eq "NULL"} {
+    set db_inst [[ord::get_db_block] findInst [regsub -all {([][])} $name {\\\1}]]
+  }
+  if {$db_inst eq "NULL"} {
+    error "ECO: no clock cell $name"
+  }
+  set new [fxc_swap_slower [[$db_inst getMaster] getName]]
+  if {$new eq ""} {
+    error "ECO: no slower flavour of [[$db_inst getMaster] getName] is loaded for $name"
+  }
+  set old [fxc_swap_master $db_inst $new]
+  lappend skew_swaps [list $name $old $new]
+  puts "ECO clock swap: $name $old -> $new"
+}
+if {[llength $skew_swaps]} {
+  fxc_eco_read_parasitics $::env(FXC_ECO_SPEF)
+}
+
 # HOLD ENDPOINTS UNDER THE TARGET
 set target $::env(FXC_SWAP_HOLD_TARGET)
 set setup_margin $::env(FXC_SWAP_SETUP_MARGIN)
@@ -23,7 +48,7 @@ puts "ECO: [dict size $below] hold endpoints under the $target ps target"
 set setup_target $::env(FXC_SWAP_SETUP_TARGET)
 set setup_below [fxc_swap_setup_below $setup_target]
 puts "ECO: [dict size $setup_below] setup endpoints under the $setup_target ps target"
-if {![dict size $below] && ![dict size $setup_below]} {
+if {![dict size $below] && ![dict size $setup_below] && ![llength $skew_swaps]} {
   fxc_eco_pass_on "no hold endpoint is under the $target ps target and no setup endpoint under $setup_target ps" \
     $start_time
 }
@@ -35,7 +60,7 @@ if {![dict size $below] && ![dict size $setup_below]} {
 # launches or captures) stays above the margin, no setup check fails, no other hold endpoint
 # loses under the target, and no slew or capacitance limit is newly broken. A clock cell also
 # moves the other paths of its registers, which the hold test catches.
-set swaps {}
+set swaps $skew_swaps
 set setup_floor [expr {min(0.0, [dict get $before setup_worst])}]
 for {set pass 1} {$pass <= $::env(FXC_SWAP_PASSES)} {incr pass} {
   set below [fxc_swap_hold_below $target]
