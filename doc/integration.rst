@@ -15,6 +15,41 @@ named. Round 9 was rebuilt from a clean checkout and its sign-off ends
 SIGNOFF PASS. Each figure names its run record, and each will change with
 the next flow round.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's design with two RTL mends (*Markethill-FXC
+plan*, patched for release 1.2: each bank queues up to three updates, and an
+owned burst judged in a soft clear's first cycle is dropped and counted). It
+is laid out anew from the patched sources by the same flow, so every cell is
+placed again. For chip integration it changes the following, and nothing
+else:
+
+================ ===========================================================
+Item             Change
+================ ===========================================================
+Ports            none: names, widths, sides, layers and pin order stay
+Outline, pins    unchanged (237.6 x 153.36 um, pins placed by the same
+                 script)
+Register map     none; ``ID`` still reads 0x4658_4302, so software cannot
+                 tell release 1.2 from release 1.1 by it
+Behaviour        zoom sums are right for every spacing of zoomed bursts;
+                 ``DROPS`` also counts an owned burst judged in a soft
+                 clear's first cycle
+Scan chains      chains 0 to 7 hold 1,594 or 1,595 flops, chain 8 holds 53
+Timing views     written from the new routed database (make r12-views);
+                 clock insertion at SS 266.1 to 340.8 ps, port registers
+                 271.0 to 340.8 ps
+Hand-off set     ``make r12-handoff-set`` in build/handoff-r12, with the
+                 model and vector generator of the patched copy; the
+                 manifest names the seven patches
+================ ===========================================================
+
+The block is signed off (runs/release-1.2.rst: SIGNOFF PASS, setup
++31.78 ps at SS, hold +3.99 ps at FF, 84.93 mW, 0.595% drop). The pair on
+its views is open only under the same four 'tool:' rows as release 1.0's pair
+(section Open sign-off rows). The figures below are release 1.0's.
+
 Release 1.1
 -----------
 
