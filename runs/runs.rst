@@ -56,6 +56,7 @@ S1    ECO route (28)     n/r       n/r         n/r    n/r        1,728 n/r      
 S2    ECO route (29)     +10.7     0           +5.6   n/a        0     10,801        runs/saturation-eco.rst
 S3    ECO sign-off (30)  +10.5     0           +5.3   n/a        0     10,801        runs/saturation-eco.rst
 S4    make signoff (31)  +10.5     0           +5.3   n/a        0     10,801        runs/release-1.1-signoff.rst
+V1    layout (32)        +31.8     0           +4.0   0          0     10,917        runs/release-1.2.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -163,6 +164,9 @@ ends SIGNOFF PASS (nets rerouted 3,740, cells added 1,578, cells moved 0).
 \(31) One ``make signoff`` from a clean checkout of 7a80dfa that rebuilt
 release 1.0 and then the ECO (runs/release-1.1-signoff.rst): the ECO's
 figures equal run 15's, and release 1.0's equal round 9's.
+\(32) Release 1.2, the patched sources laid out by the base flow (make
+r12-handoff), with the swap ECO's clock cell swaps of make r12-eco-swap;
+timing from the block's sign-off run, which ends SIGNOFF PASS.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

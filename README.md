@@ -8,15 +8,86 @@ results a boundary onto the row's result chain. The chip arrays sixteen
 copies by abutment. The macro (`fxc`) is hardened on ASAP7 at 1.0 GHz with
 eight SRAMs; `fxc_pair` is the two-copy abutted top.
 
-![fxc round 9, release 1.0, detail-routed](runs/fxc-layout.png)
+![fxc release 1.2, detail-routed](runs/fxc-r12-layout.png)
 
-The picture is round 9, the routed block of release 1.0 (runs/round-9.rst).
-The specification is [doc/plan.rst](doc/plan.rst) with
+The picture is the routed block of release 1.2 (runs/release-1.2.rst). The
+specification of release 1.0 is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst); the review table is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
-integration are [doc/integration.rst](doc/integration.rst). Release 1.1's
-change (saturation flags) is a set of patches under eco/ to a copy of the
-sources, with its specification in the patched documents.
+integration are [doc/integration.rst](doc/integration.rst). Releases 1.1
+(saturation flags) and 1.2 (two RTL mends) are patches under eco/ to a copy
+of the sources, and their specification is in the patched documents
+(`make r12-tree` writes release 1.2's to build/r12/tree/doc).
+
+## Release 1.2
+
+Release 1.2 mends two defects of release 1.1's RTL and is laid out anew from
+the patched sources:
+
+- Each accumulator's bank update queue had two entries, and a zoomed burst
+  whose slots started one idle cycle after the previous zoomed burst's lost
+  bin 14's products in passes 0 and 3 (12 of the 1,440 results wrong, no
+  status shown). The queue now has three entries; `make r12-queue` explores
+  every state that the scheduler's bursts bring it to (none overflows, a
+  write lands at most 8 cycles after its update, as the scheduler's pending
+  tail allows) and fails with two entries.
+- An owned burst whose beat 0 was judged in a soft clear's first cycle was
+  neither taken nor counted in `DROPS`. It is now dropped and counted.
+
+Release 1.1's four patches and three more (`eco/mend-spec.patch`,
+`eco/mend-rtl.patch`, `eco/mend-bench.patch`) make the copy; rtl/, tb/ and
+designs/ stay as release 1.0 froze them. The documents' patch also corrects
+two statements of the interface that were false of the design and closes
+thirteen places where a reader had to guess. The bench cases `zoom_spacing`
+and `clear_start` fail on release 1.1's RTL and pass on release 1.2's. The
+copy is laid out by the base flow and its scripts, unchanged, in
+build/flow/fxc-r12 (`make r12-handoff`, mk/release12.mk), and
+signoff/fxc_r12.toml and signoff/fxc_pair_r12.toml sign off the two levels.
+Release 1.1's ECO stage is not needed for it and stays in the tree outside
+`make signoff` and CI (mk/saturation.mk, flow/fxc/saturation/); it runs as
+committed at 700dd9e, whose `make signoff` builds releases 1.0 and 1.1.
+
+The layout comes from one `make handoff` with release 1.2's work folder and
+RTL, what `make r12-handoff` runs, on the RTL of commit 396beae (88 min on
+this machine, detailed route 49.9 min on twelve threads with no violation
+left), with the swap ECO of 904c388 run again on its routed database
+(`make r12-eco-swap`): the tree had left one branch of nine flops 7 ps ahead
+of the rest and the spread of clock insertion at 81.7 ps, over the 80 ps
+target, and the ECO gives that branch's four clock cells the next slower
+flavour of the same outline, which keeps every wire (runs/release-1.2.rst).
+The figures below come from the sign-off runs and own checks on that
+database at commit 5aa98f5 (runs/release-1.2.rst):
+
+| Target | Limit | Release 1.2 | Run |
+|---|---|---|---|
+| core_clk setup at SS | WNS >= 0 | +31.78 ps (shift mode +1,828.3 ps) | sign-off |
+| Hold at FF | >= 0 | +3.99 ps | sign-off |
+| Cells | about 50,000 | 67,493 synthesized, 62,916 logic cells, 71,301 placed | sign-off |
+| Outline | at most 36,440 um2 | 36,438 um2, cell area 10,916.6 um2 | sign-off |
+| Burst interval, drain | 96 / 304 cycles, 6,000 cycles | 96 / 304, 5,762 | sign-off (bench, 16 of 16) |
+| Drain of a row of four | 6,000 cycles | 5,894, with upstream traffic 5,900 | `make r12-row-bench` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.9% and 99.3%; 28 of 30, 18 of 20 | sign-off |
+| Clock insertion at SS | 350 ps, ports 250 to 350 ps, skew 80 ps | 266.1 to 340.8 ps, ports 271.0 to 340.8 ps, skew 74.7 ps | own (`make check-clock`) |
+| DRC, LVS, IR drop | clean; 0.8% | pass; 0.595% | sign-off |
+| Power | recorded | 84.93 mW at TT on the bench workload | sign-off |
+| Starting utilization | 53% | 54.3%, unmet: the outline is fixed and the design grew by release 1.1's flags and release 1.2's queue | own (`make check-utilization`) |
+| Liberty views | within 10 ps of the block's STA | 1.89 ps at SS, 1.36 at TT, 1.08 at FF | own (`make check-liberty`) |
+| Scan, one copy and two copies either clock 30 ps late | every chain shifts | all nine chains | own (`make scan-sim`, `make scan-sim-pair`) |
+| Pair, flat timing with either copy 30 ps early | setup and hold at SS and FF | func: setup +2.8 ps, hold +3.7 ps; shift: setup +1,796.7 ps, hold +11.5 ps | own (`make flat-timing`) |
+| Pair on the Liberty views, either copy 30 ps late | setup and hold between the copies | func: setup +246.7 ps, hold +98.5 ps; shift: setup +9,246.7 ps | own (`make pair-timing`) |
+
+- `fxc_r12`: **SIGNOFF PASS** with 28 checks passed (`signoff run signoff/fxc_r12.toml --record`);
+  the own checks pass on its database except the starting utilization
+  above. The planted faults of the own checks are part of release 1.0's
+  configuration and were not planted here.
+- `fxc_pair_r12`: SIGNOFF OPEN with 25 checks passed, every failure under one of its four
+  'tool:' rows, release 1.0's pair rows on these views (hold -166.6 ps,
+  output setup -5.5 ps, 227 seam nets, 1.55% and 2.02%); flat timing,
+  `make pair-timing` and `make check-abutment` stand in, and `make pair-ir`
+  was not run on release 1.2.
+- `signoff run --release` was not run on release 1.2, and `make signoff`
+  (which now builds release 1.2) has not run as one command from a clean
+  checkout: the stages above ran one by one in this checkout.
 
 ## Release 1.0
 
@@ -93,8 +164,8 @@ release 1.0), signed off at commit d4454f8 (runs/saturation-eco.rst):
 - The hand-off set of 1.1 (`make sat-handoff-set`) was built; its manifest
   (runs/saturation-handoff.txt) names the four patches. doc/integration.rst, section Release 1.1, states
   what changed for chip integration.
-- CI runs the patched copy's vectors and function sign-off beside the other
-  steps.
+- CI ran the patched copy's vectors and function sign-off beside the other
+  steps up to 700dd9e; it now runs release 1.2's copy instead.
 - `signoff run signoff/fxc_saturation.toml --release` on run 15's database,
   in the checkout of d4454f8: **SIGNOFF PASS**, 30 checks, record 20 of 20,
   nothing left out (runs/saturation-release.txt). `fxc_saturation` is
@@ -137,7 +208,8 @@ attempt is used.
 
 ## Targets and results
 
-Every figure below is round 9's: the block's sign-off run
+The figures of release 1.2 are in its section above. Every figure below is
+release 1.0's, round 9's: the block's sign-off run
 (`signoff run signoff/fxc.toml` in `make signoff`, "sign-off"), the own
 checks of the same `make signoff` ("own"), or the run named. Timing is at SS
 in the functional mode (FF for hold) with scan flops, clock gates, 5% OCV
@@ -193,7 +265,19 @@ machine of round 9 at 6b84b9f, the commit of release 1.0, and 31 minutes for
 fourteen steps, release 1.1's patched copy included, at 5bbedb4, and 16
 minutes for fifteen steps on an idle machine at 12fde59 (runs/ci.rst).
 
+Release 1.2 is closed as far as section Release 1.2 states: both mends,
+their bench cases, the queue depth check, the documents, the new layout and
+the block's sign-off (SIGNOFF PASS).
+
 Open (sign-off items also in signoff/pending):
+- Release 1.2: the pair is open only under its 'tool:' rows; the starting
+  utilization is 54.3% against 53% (the floorplan check fails; the outline
+  is fixed); no `signoff run --release` and no clean-checkout `make
+  signoff` of release 1.2 has run; the own checks' planted faults are part
+  of release 1.0's configuration only; the pair's surviving mutant 15 (a
+  lane clip in the east copy) still needs a test; the other survivors and
+  items that the run record lists (runs/release-1.2.rst, sections Mutants
+  and What was not run or not checked).
 - Release 1.1: `fxc_saturation` is signed off (release runs SIGNOFF PASS,
   in the working checkout and in a clean clone through one `make signoff`
   of both releases); its pair is open only under its 'tool:' rows
@@ -207,8 +291,9 @@ Open (sign-off items also in signoff/pending):
   and `make pair-ir` stand in for them (doc/integration.rst, section Open
   sign-off rows). Under sign-off's load model no single chip-grid change
   brings the drop under 1.2%; the grid is kept (runs/pair-drop-study.rst).
-- Five surviving mutants of `fxc` and five of `fxc_pair` (runs/mutants.rst);
-  mutant 100 is unreachable logic (DR-22).
+- Five surviving mutants of `fxc` and five of `fxc_pair` in release 1.0
+  (runs/mutants.rst); mutant 100 is unreachable logic (DR-22). Release 1.2's
+  survivors are listed in runs/release-1.2.rst.
 - The design is about 22% over the planned 50,000 logic cells (doc/plan.rst,
   section Sizes).
 - The machine of round 9 took 138 minutes for detailed routing (round 8: 66.5
@@ -219,7 +304,8 @@ Open (sign-off items also in signoff/pending):
 The test command is `make ci` (what `.ci/run` calls). In five groups side by
 side it runs the model's unit tests, the vector check, the unit benches,
 `signoff run --only lock,design,bench,mutants,coverage` at both levels and on
-release 1.1's patched copy (after `make sat-vectors`), the
+release 1.2's patched copy (after `make r12-vectors`, with the queue depth
+check `make r12-queue`), the
 four-copy row bench, a planted bench error that must end with a non-zero
 status, the flow of `fxc` through global placement with its own checks,
 `signoff run --early` on the placed `fxc` and on the synthesized `fxc_pair`,
@@ -259,4 +345,7 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy, and pytest
 | `make sat-views-delta` | release 1.1's Liberty views against release 1.0's, arc by arc (scripts/liberty_delta.py) |
 | `make sat-images`, `make sat-router-probe` | the routed ECO block's picture and a map of its new cells (runs/); the router probe on the flow's example design (flow/fxc/saturation/probe) |
 | `make sat-finish`, `make sat-views`, `make sat-pair-flow`, `make sat-routed-checks`, `make sat-handoff-set` | the swap ECO and finishing of the ECO database, its views, the pair on them, the own checks and the hand-off set of release 1.1 |
-| `make signoff` | the block to GDS with its swap ECO from a clean checkout; then side by side release 1.0's runs (its views and the pair's flow, then the block's `signoff run` with faults planted, every own check, the hand-off set, and the pair's `signoff run --record` after the block's) and release 1.1's (the patched copy's synthesis, the ECO and its finishing, the check of the committed `[frozen]` table, its views and pair, and the same runs and checks on them, mk/saturation.mk) |
+| `make r12-tree`, `make r12-vectors`, `make r12-queue`, `make r12-row-bench` | release 1.2's patched copy in build/r12/tree with design files in build/r12; its vectors and model tests; the update queue's depth against every arrival pattern of the scheduler (and the old depth failing); the row bench on the copy |
+| `make r12-handoff`, `make r12-eco-swap`, `make r12-views`, `make r12-pair-flow`, `make r12-routed-checks`, `make r12-handoff-set`, `make signoff-r12`, `make signoff-r12-pair` | release 1.2: the base flow on the patched copy in build/flow/fxc-r12 with its swap ECO, the ECO alone, the views, the pair on them, the own checks, the hand-off set, and the two levels' sign-offs (mk/release12.mk) |
+| `make signoff` | release 1.2 from a clean checkout: `make r12-handoff`, then its views and the pair's flow, then side by side the block's and the pair's sign-off with `--record`, every own check and the hand-off set |
+| `make signoff-base` | release 1.0 in the same way, with the own checks' faults planted in the block's sign-off; release 1.1's ECO chain (`make sat-signoff` after `make handoff`) runs as `make signoff` ran it at 700dd9e |
