@@ -186,7 +186,9 @@ views: outer input hold -166.6 ps at SS (-136.4 ps at FF) on
 the point-load drop of 1.55% (VDD) and 2.02% (VSS). Bench 14 of 14, mutants
 27 of 30 and 17 of 20, 170.05 mW. ``make pair-timing`` and the flat timing
 above stand in for the timing rows, ``make check-abutment`` for the seam
-nets; ``make pair-ir`` was not run on release 1.2's views. The pair's
+nets. ``make pair-ir`` on release 1.2's pair: grid drop 0.148% (VDD) and 0.217% (VSS) at the
+bump array; the script adds the block's drop as release 1.0's 0.56% (0.708% and 0.777%), and with
+release 1.2's 0.595% the sums are 0.743% and 0.812%, within the 1.2% budget. The pair's
 survivors are 15 (``u_east.lane_saturated[5]`` stuck at 0 in the flag's
 combining OR: the pair's bench has no run that clips a lane of the east
 copy, so a better test is owed), 17, 20, 93 and 98 (release 1.0's pair

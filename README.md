@@ -83,8 +83,9 @@ database at commit 5aa98f5 (runs/release-1.2.rst):
 - `fxc_pair_r12`: SIGNOFF OPEN with 25 checks passed, every failure under one of its four
   'tool:' rows, release 1.0's pair rows on these views (hold -166.6 ps,
   output setup -5.5 ps, 227 seam nets, 1.55% and 2.02%); flat timing,
-  `make pair-timing` and `make check-abutment` stand in, and `make pair-ir`
-  was not run on release 1.2.
+  `make pair-timing`, `make check-abutment` and `make pair-ir` stand in
+  (grid drop 0.148% and 0.217%, with release 1.2's block drop of 0.595%
+  0.74% and 0.81% against the 1.2% budget).
 - `signoff run --release` was not run on release 1.2, and `make signoff`
   (which now builds release 1.2) has not run as one command from a clean
   checkout: the stages above ran one by one in this checkout.
