@@ -1,7 +1,7 @@
 diff -ruN orig/doc/integration.rst tree/doc/integration.rst
---- orig/doc/integration.rst
-+++ tree/doc/integration.rst
-@@ -377,10 +377,11 @@
+--- orig/doc/integration.rst	2026-12-23 22:26:53.118339553 +0000
++++ tree/doc/integration.rst	2026-12-23 22:26:53.180733311 +0000
+@@ -412,10 +412,11 @@
  synchronizer in their own domain. If ``core_rst_n`` rises in cycle ``n``, a
  copy works from cycle ``n + 2``, and ``chain_in_ready`` is high from
  ``n + 3``. Beats offered to the row before every copy works are lost. Then
@@ -17,7 +17,7 @@ diff -ruN orig/doc/integration.rst tree/doc/integration.rst
  setup cycle comes 2 ``apb_clk`` cycles or more after the release of both
  resets. One that comes earlier after the release of ``core_rst_n`` ends with
  PSLVERR.
-@@ -389,10 +390,10 @@
+@@ -424,10 +425,10 @@
  parity, which every copy of a row must count alike. So it must be one net
  for the row and never be used on one copy alone. A single copy is cleared by
  ``CTRL.soft_clear``, which resets its ingest, scheduler, FFT, drain and
@@ -33,8 +33,8 @@ diff -ruN orig/doc/integration.rst tree/doc/integration.rst
  The interface sets no order between the two resets. After core reset the
  channel table is empty, so a copy owns nothing until software writes it, and
 diff -ruN orig/doc/interface.rst tree/doc/interface.rst
---- orig/doc/interface.rst
-+++ tree/doc/interface.rst
+--- orig/doc/interface.rst	2026-12-23 22:26:53.136410588 +0000
++++ tree/doc/interface.rst	2026-12-23 22:27:03.478304050 +0000
 @@ -67,15 +67,17 @@
  ================= ============================================================
  
@@ -183,7 +183,19 @@ diff -ruN orig/doc/interface.rst tree/doc/interface.rst
                                   are dropped (the table is empty after reset,
                                   so none is owned until software writes it)
  ``apb_rst_n`` low                ``apb_pready`` and ``apb_pslverr`` low, no
-@@ -321,7 +352,9 @@
+@@ -311,8 +342,9 @@
+ one cycle                         the write; the write lands in the shadow.
+ ``CTRL.commit`` write and swap    The write wins: ``commit`` stays 1, and the
+ clear in one cycle                next swap copies again.
+-``DROPS`` write and a drop in one The write wins and that drop is not counted.
+-cycle
++``DROPS`` write and a drop in one A write that lands in cycle L clears the
++cycle                             drops judged up to L - 1. A drop judged in L
++                                  is counted.
+ ``STATUS.early_boundary`` W1C and The new boundary wins: the bit stays 1.
+ a new early boundary in one cycle
+ Saturation flag: clip and soft    The clear wins: both flags end at 0.
+@@ -321,7 +353,9 @@
  in one cycle                      becomes active is cleared, and the clip sets
                                    the flag of its own set, which is never the
                                    one that becomes active.
@@ -195,8 +207,8 @@ diff -ruN orig/doc/interface.rst tree/doc/interface.rst
  cycle                             acted on (the parity still toggles).
  Boundary and drain end in one     The swap takes place in that cycle.
 diff -ruN orig/doc/plan.rst tree/doc/plan.rst
---- orig/doc/plan.rst
-+++ tree/doc/plan.rst
+--- orig/doc/plan.rst	2026-12-23 22:26:53.136703015 +0000
++++ tree/doc/plan.rst	2026-12-23 22:26:53.181641310 +0000
 @@ -203,14 +203,20 @@
     its own flops and then updates its bank word once by read-modify-write.
  6. A zoomed burst runs its six coarse passes interleaved with six zoom passes
