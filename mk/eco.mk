@@ -40,8 +40,26 @@ eco-swap:
 		FXC_SWAP_PASSES=$(FXC_SWAP_PASSES) FXC_SWAP_BRANCH_LIMIT=$(FXC_SWAP_BRANCH_LIMIT) FXC_PORT_HOLD_MARGIN=0 \
 		FXC_SWAP_CLOCK_SLOWER='$(FXC_SWAP_CLOCK_SLOWER)'
 	test -s $(FXC_ECO_RESULTS)/6_1_fill.odb
+	cp $(FXC_ECO_RESULTS)/6_1_fill.odb $(FXC_ECO_RESULTS)/6_0_eco_swap.odb
 	$(MAKE) --no-print-directory eco-hold-check
+	$(if $(strip $(FXC_CLOCK_SPLIT)),$(MAKE) --no-print-directory eco-clock-split)
 	$(MAKE) --no-print-directory eco-finish
+
+# CLOCK SPLIT ECO
+# Each group of registers in FXC_CLOCK_SPLIT (names joined by commas) leaves its leaf net for a
+# clock buffer of its own at the group's centre, on the swapped database. Only the buffer moves,
+# and only the leaf's two nets are routed again. The result replaces the variant's 6_1_fill.odb.
+FXC_CLOCK_SPLIT ?=
+FXC_CLOCK_SPLIT_CELL ?= BUFx4f_ASAP7_75t_SL
+
+.PHONY: eco-clock-split
+eco-clock-split:
+	rm -f $(addprefix $(FXC_ECO_RESULTS)/,6_0_eco_clock.odb 6_0_eco_clock.spef)
+	$(FXC_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/fxc/eco_clock.tcl RUN_LOG_NAME_STEM=6_0_eco_clock \
+		FXC_ECO_ODB=$(abspath $(FXC_ECO_RESULTS)/6_0_eco_swap.odb) FXC_CLOCK_SPLIT='$(FXC_CLOCK_SPLIT)' \
+		FXC_CLOCK_SPLIT_CELL=$(FXC_CLOCK_SPLIT_CELL) FXC_SAT_FREE_FILE=$(abspath $(FXC_ECO_RESULTS))/6_0_eco_clock_pins.txt
+	test -s $(FXC_ECO_RESULTS)/6_0_eco_clock.odb
+	cp $(FXC_ECO_RESULTS)/6_0_eco_clock.odb $(FXC_ECO_RESULTS)/6_1_fill.odb
 
 # The swapped database against the hold target with the fast corner alone, as sign-off times hold.
 .PHONY: eco-hold-check

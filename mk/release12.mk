@@ -13,13 +13,17 @@ R12_DESIGNS = $(R12_DIR)/fxc.json $(R12_DIR)/fxc_pair.json
 .PHONY: r12-tree r12-vectors
 r12-tree: $(R12_DESIGNS)
 
+# The copy is patched aside and synchronized by content, so that a file whose content is unchanged
+# keeps its date and the flow's stages that read it are not run again.
 $(R12_TREE)/.applied: $(R12_PATCHES) $(shell git ls-files $(R12_SOURCES) 2>/dev/null)
-	rm -rf $(R12_TREE)
-	mkdir -p $(R12_TREE)
-	cp -r $(R12_SOURCES) $(R12_TREE)/
+	rm -rf $(R12_DIR)/tree.new
+	mkdir -p $(R12_DIR)/tree.new $(R12_TREE)
+	cp -r $(R12_SOURCES) $(R12_DIR)/tree.new/
 	for patch in $(R12_PATCHES); do \
-		patch -p1 -s -N --no-backup-if-mismatch -d $(R12_TREE) < $$patch || exit 1; \
+		patch -p1 -s -N --no-backup-if-mismatch -d $(R12_DIR)/tree.new < $$patch || exit 1; \
 	done
+	rsync -rc --delete --exclude .applied $(R12_DIR)/tree.new/ $(R12_TREE)/
+	rm -rf $(R12_DIR)/tree.new
 	touch $@
 
 # The design files of the copy are written as release 1.1's are (mk/saturation.mk).
@@ -50,22 +54,31 @@ R12_VIEWS = build/views/fxc-r12
 R12_PAIR_WORK = build/flow/fxc_pair-r12
 R12_PAIR_RESULTS = $(R12_PAIR_WORK)/results/asap7/fxc_pair/base/
 R12_CHECKS = build/r12-checks
-R12_FLOW_ARGS = FXC_WORK=$(R12_WORK) FXC_RTL_DIR=$(R12_RTL)
+# The timing-driven placer takes out every buffer of synthesis before it places a cell, so the
+# floorplan takes them out already and holds the netlist that placement starts from.
+R12_FLOW_ARGS = FXC_WORK=$(R12_WORK) FXC_RTL_DIR=$(R12_RTL) REMOVE_ABC_BUFFERS=1
 
-# The tree left the nine drain address flops of pair 2 behind their own clock gate 7 ps ahead of
-# the rest, and the spread of insertion at 81.7 ps, over the 80 ps target (runs/release-1.2.rst).
-# The swap ECO gives the gate's delay buffer and its branch's three buffers the next slower
-# flavour, which keeps their wires and brings the spread to 74.7 ps.
-R12_CLOCK_SLOWER = fxc_gate_delay_buffer_8 clkbuf_0_g_pair[2].u_accum.drain_gclk \
-	clkbuf_1_0__f_g_pair[2].u_accum.drain_gclk clkbuf_1_1__f_g_pair[2].u_accum.drain_gclk
+# Clock cells that the swap ECO gives the next slower flavour first (FXC_SWAP_CLOCK_SLOWER)
+R12_CLOCK_SLOWER =
 
-.PHONY: r12-handoff r12-eco-swap r12-views r12-pair-flow r12-routed-checks r12-handoff-set r12-images
+# Registers that the tree left at the far end of a long leaf, over the 60 ps clock slew limit at
+# TT, and that the clock split ECO moves onto a buffer of their own (FXC_CLOCK_SPLIT)
+R12_CLOCK_SPLIT = stream_out_head[13],stream_out_head[14],stream_out_head[15] \
+	g_pair[1].u_accum.g_queue[1].entry_set
+R12_ECO_ARGS = FXC_SWAP_CLOCK_SLOWER='$(R12_CLOCK_SLOWER)' FXC_CLOCK_SPLIT='$(R12_CLOCK_SPLIT)'
+
+.PHONY: r12-handoff r12-eco-swap r12-eco-clock r12-views r12-pair-flow r12-routed-checks r12-handoff-set r12-images
 r12-handoff: r12-tree
-	$(MAKE) --no-print-directory handoff $(R12_FLOW_ARGS) FXC_SWAP_CLOCK_SLOWER='$(R12_CLOCK_SLOWER)'
+	$(MAKE) --no-print-directory handoff $(R12_FLOW_ARGS) $(R12_ECO_ARGS)
 
-# The swap ECO and finishing alone, from the routed database of the hand-off run.
+# The swap and clock split ECOs and finishing, from the routed database of the hand-off run; and
+# the clock split and finishing alone, from the swapped database.
 r12-eco-swap:
-	$(MAKE) --no-print-directory eco-swap $(R12_FLOW_ARGS) FXC_SWAP_CLOCK_SLOWER='$(R12_CLOCK_SLOWER)'
+	$(MAKE) --no-print-directory eco-swap $(R12_FLOW_ARGS) $(R12_ECO_ARGS)
+
+r12-eco-clock:
+	$(MAKE) --no-print-directory eco-clock-split $(R12_FLOW_ARGS) $(R12_ECO_ARGS)
+	$(MAKE) --no-print-directory eco-finish $(R12_FLOW_ARGS)
 
 r12-views:
 	$(MAKE) --no-print-directory views $(R12_FLOW_ARGS) FXC_VIEWS_DIR=$(R12_VIEWS) FXC_VIEWS_WORK=build/views/work-r12
