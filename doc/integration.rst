@@ -22,8 +22,8 @@ Release 1.2 is release 1.1's design with two RTL mends (*Markethill-FXC
 plan*, patched for release 1.2: each bank queues up to three updates, and an
 owned burst judged in a soft clear's first cycle is dropped and counted). It
 is laid out anew from the patched sources by the same flow, so every cell is
-placed again. For chip integration it changes the following, and nothing
-else:
+placed again, and two clock leaves are split by an ECO after routing. For
+chip integration it changes the following, and nothing else:
 
 ================ ===========================================================
 Item             Change
@@ -38,17 +38,19 @@ Behaviour        zoom sums are right for every spacing of zoomed bursts;
                  clear's first cycle
 Scan chains      chains 0 to 7 hold 1,594 or 1,595 flops, chain 8 holds 53
 Timing views     written from the new routed database (make r12-views);
-                 clock insertion at SS 266.1 to 340.8 ps, port registers
-                 271.0 to 340.8 ps
+                 clock insertion at SS 267.2 to 336.0 ps, port registers
+                 268.4 to 336.0 ps
 Hand-off set     ``make r12-handoff-set`` in build/handoff-r12, with the
                  model and vector generator of the patched copy; the
                  manifest names the seven patches
 ================ ===========================================================
 
-The block is signed off (runs/release-1.2.rst: SIGNOFF PASS, setup
-+31.78 ps at SS, hold +3.99 ps at FF, 84.93 mW, 0.595% drop). The pair on
-its views is open only under the same four 'tool:' rows as release 1.0's pair
-(section Open sign-off rows). The figures below are release 1.0's.
+Release 1.2 is not signed off. The block's sign-off ends SIGNOFF PASS, also
+as a release run (runs/release-1.2.rst: setup +20.71 ps at SS, hold
++3.27 ps at FF, 84.96 mW, 0.434% drop), but the pair on its views is open under the same
+four 'tool:' rows as release 1.0's pair (section Open sign-off rows), and
+no clean-checkout ``make signoff`` has been made for release 1.2. The
+figures below are release 1.0's.
 
 Release 1.1
 -----------

@@ -6,10 +6,13 @@ go in as patches under eco/ (``mend-rtl.patch``, with ``mend-bench.patch``
 for their bench cases and ``mend-spec.patch`` for the documents), applied
 after release 1.1's four patches to a copy of the sources
 (``make r12-tree``). The copy was laid out by the base flow and its
-scripts, unchanged, in a work folder of its own (``make r12-handoff``),
-rather than as a second ECO on release 1.1's routed database: the new
-queue entries sit in all three accumulators beside the banks, and a new
-layout repeats a flow that has closed from a clean checkout before.
+scripts in a work folder of its own (``make r12-handoff``), rather than as
+a second ECO on release 1.1's routed database: the new queue entries sit in
+all three accumulators beside the banks, and a new layout repeats a flow
+that has closed from a clean checkout before. It was laid out twice. The
+first layout missed the starting utilization target; the second, whose
+floorplan takes out the buffers of synthesis, is the one signed off and
+handed off.
 
 Defects and mends
 -----------------
@@ -87,8 +90,8 @@ Run                 Release 1.1's RTL                                  Release 1
 the other ten runs  pass                                               pass
 =================== ================================================== ============
 
-Layout
-------
+First layout
+------------
 
 ``make handoff FXC_WORK=build/flow/fxc-r12 FXC_RTL_DIR=build/r12/tree/rtl``
 ran at commit 396beae's sources (the tree's RTL is byte-equal to what
@@ -139,56 +142,192 @@ passes. The swap was tried first in a timing session of its own on the same
 database and SPEF; an RVT version of the same swap stopped that session
 with a crash in the master swap and was not pursued.
 
+Starting utilization
+--------------------
+
+The own floorplan check then failed on the first layout (``make
+check-utilization``, which reads the floorplan database of the run)::
+
+    build/flow/fxc-r12/results/asap7/fxc/base/2_floorplan.odb:
+      72409 standard cells, 10165 um2; macros 8895 um2
+      cells and macros over the whole core: 54.3%
+    FAIL utilization: utilization at the start is 54.3%, outside 52% to 54%
+
+Release 1.0 started at 53.6% in the same outline. Of the 72,409 cells in
+the floorplan, 4,575 (333.9 um2, 4,569 of them BUFx2) were buffers that
+ABC's speed script (``buffer -c``) put in at synthesis for a fixed load
+model. The flow's timing-driven global placement takes them out before it
+places a single cell (``3_3_place_gp.log`` of the first layout)::
+
+    [INFO RSZ-0026] Removed 4566 buffers.
+
+and the resizer then buffers the placed design from its own wire loads. So
+the floorplan held buffers that placement never sees, and the netlist that
+placement starts from stood at 53.4%. Release 1.2's flow arguments now set
+``REMOVE_ABC_BUFFERS = 1`` (mk/release12.mk), so that the floorplan step
+takes them out (``[INFO RSZ-0026] Removed 4575 buffers.`` in
+``2_1_floorplan.log``) and the check reads what placement starts from. The
+flow skips its floorplan setup repair in that case, which it runs only on
+the buffered netlist; in the first layout it found no setup violation and
+changed nothing. Nothing else in the design, the constraints or the flow
+changed, and the outline and pins are those of release 1.0.
+
+Second layout
+~~~~~~~~~~~~~
+
+``make r12-handoff`` ran from 22:28 to 00:18 UTC, 110 min, alone on the
+machine at the base's thread counts, with ``R12_CLOCK_SLOWER`` empty, on
+the sources of commit f0a5b11 (the tree's RTL is byte-equal to that of the
+first layout). The swap ECO found no endpoint under its 1 ps targets, and
+the own clock check passed without a clock swap, so the committed list of
+clock cells for the swap is now empty.
+
+================================== ======================== ========================
+Figure                             First layout             Second layout
+================================== ======================== ========================
+Floorplan cells                    72,409, 10,165 um2       67,834, 9,831 um2
+Starting utilization               54.3% (FAIL)             53.4% (pass)
+Design area after placement        18,981 um2               18,982 um2
+Setup after placement              +36.4 ps                 -13.2 ps (3 endpoints)
+Setup, hold after the tree         +32.46, +9.96 ps         +31.43, +9.99 ps
+Tree's own window                  279.5 to 344.0 ps        280.6 to 331.6 ps
+Global route                       +24.22, +8.35 ps,        +32.01, +10.64 ps,
+                                   595,352 um               598,340 um
+Detailed route (12 threads)        49.9 min, 0 violations,  63.2 min, 0 violations,
+                                   471,838 um               471,705 um
+Routed, flow's extraction          +31.78, +3.99 ps         +20.84, +3.28 ps
+Own clock check                    skew 81.7 ps (FAIL),     skew 64.9 ps (pass)
+                                   74.7 ps after the swap
+================================== ======================== ========================
+
+Setup is at SS and hold at FF. The placements differ from the start,
+since the first global placement (ports free, before the chains are
+stitched by location) now runs without the buffers. The three endpoints
+under zero after placement are FFT input registers
+(``u_fft.input_imag[0][15]`` at -13.25 ps), and the repair after the tree,
+which both layouts run, closes them.
+Both layouts reach the same design area once placed, so the change moved
+no area out of the placed design. Scan chains are the same lengths (chains
+0 to 7 of 1,594 or 1,595 flops, chain 8 of 53).
+
+Clock slew
+~~~~~~~~~~
+
+The block's sign-off on the second layout (``make signoff-r12``) then
+failed one check, with every other check passing::
+
+    FAIL  clocks       14 of 16 items passed, 848 s
+            fail slew/func/TT: 104.79 ps (at most 60), stream_out_head[14]$_DFF_P_/CLK; 4 of 12822 pins over
+
+The leaf net ``clknet_4_9__leaf_u_stream.east_clk`` (150.8 um of wire)
+runs from its BUFx16f at x = 155.8 um to six ``stream_out_head`` registers
+at x = 172 to 175 um and to three more, bits 13 to 15, at x = 67 to 68 um,
+which the placer put beside their data logic. Their clock pins saw 104.7 to
+104.8 ps at TT, and they were the latest registers of the tree (331.1 ps
+at SS in sign-off's timing). The fourth pin is pair 1's
+``g_queue[1].entry_set`` at 62.9 ps, on a leaf whose other five registers
+lie 43 um from the driver and it 76 um. The flow's repairs hold nets to
+the Liberty's transition limits, which are far above sign-off's 60 ps at
+clock pins at TT, so nothing in the flow flagged them. The first layout's clock nets passed the same check.
+
+The fix is a clock split ECO on the swapped database
+(``flow/fxc/eco_clock.tcl``, ``make eco-clock-split``, run by
+``make r12-eco-swap`` and ``make r12-handoff`` through
+``R12_CLOCK_SPLIT``): each named group leaves its leaf for a BUFx4f of its
+own placed halfway between the leaf's driver and the group, every other
+cell locked, and only the two leaf nets and the two new nets routed again.
+Placed at the group itself, the buffer would have added its delay behind
+the whole wire to registers already at 331 ps. ``make r12-eco-clock`` ran
+it at 00:47 to 01:14 UTC with finishing (the stage 20.7 min on eight
+threads, the router's first pass over the die most of it; the script as
+committed at 6528549 differs from the run's copy only in the format of its
+closing slew lines, which the run printed in the wrong unit)::
+
+    ECO clock split: 3 registers of clknet_4_9__leaf_u_stream.east_clk onto fxc_clock_split_010814 (fxc_clock_split_010799) at 112.3965 23.31
+    ECO clock split: 1 registers of clknet_4_7__leaf_g_pair\[1\].u_accum.g_queue\[1\].u_gate.gclk onto fxc_clock_split_110815 (fxc_clock_split_110800) at 130.7745 103.41
+    ECO: 4 nets to route, 2 more lose their wires
+    ECO: 0 DRC violations after detailed routing
+    ECO after the clock split: setup worst slack 20.71 ps, total negative slack 0.00 ps, 0 violating endpoints
+
+The second buffer was legalized 16 um west of its point, beside the
+register file's halo. The clock pins then see 37.0 ps and 17.5 ps at SS in
+the stage's own timing, and the routed wire went from 471,705 to
+471,667 um. The stage's timing, with both corners in one
+session, put hold at -5.39 ps on four input port paths (``scan_in[6]`` to
+``u_fft.g_beat[5].data[96]``); ``make eco-hold-check`` on the result with
+the fast corner alone, as sign-off times hold, found no register endpoint
+under its 1 ps target and no port path under it. The own clock check then
+read 267.2 to 336.0 ps, skew 68.8 ps, with bits 13 to 15 of
+``stream_out_head`` the latest at 336.0 ps.
+
 Sign-off runs
 -------------
 
-All on the database after ``make r12-eco-swap``, in this checkout at
-commit 5aa98f5 (the sources and configurations of 904c388; the commit
-between them changes the integration notes), in one
-``make -k -j3 signoff-r12-pair r12-routed-checks r12-handoff-set`` after
-``make -j1 r12-views r12-pair-flow``.
+All on the second layout after the clock split, in this checkout with the
+sources and sign-off configurations of commit f0a5b11 and the flow of
+6528549, each run started by hand with the arguments that
+``make r12-signoff`` gives it: the block's sign-off, then
+``make r12-views`` and ``make r12-pair-flow``, then the pair's sign-off and
+the own checks.
 
 ``signoff run signoff/fxc_r12.toml --record``: **SIGNOFF PASS**, 28
 checks passed; not applicable: frozen (nothing frozen in a new layout),
 antenna (the kit has no rules), rebuilt, levels, faults (none listed) and
-record (first figures of this configuration, written to runs/signoff.csv).
+record (the figures replace the first layout's in runs/signoff.csv).
 
-======================== ==========================================
-Figure                   fxc_r12
-======================== ==========================================
-Setup, func, SS          +31.78 ps (shift +1,828.3 ps)
-Hold, FF                 +3.99 ps
-Clock skew (sign-off's)  70.2 ps, port skew 42.6 ps, clock slew 59.0 ps
-Cells                    67,493 synthesized, 62,916 logic, 71,301 placed
-Cell area                10,916.6 um2 (die 36,438 um2)
-Wire                     471,838 um, 0 router violations
-Power, TT                84.93 mW on the bench workload
-IR drop                  0.595%
-Bench                    16 of 16; burst 96 / 304, drain 5,762 cycles
-Coverage                 lines 99.9%, branches 99.3%
-Mutants                  28 of 30, 18 of 20 (1 proved equivalent)
-DRC, LVS                 pass (the deck on 77 of 384 windows)
-======================== ==========================================
+======================== ================================= =================================
+Figure                   First layout, after clock swap    Release 1.2 as handed off
+======================== ================================= =================================
+Setup, func, SS          +31.78 ps                         +20.71 ps
+Output setup, shift, SS  +1,828.3 ps                       +1,839.7 ps
+Hold, FF                 +3.99 ps                          +3.27 ps
+Clock pins               spread 70.2 ps, port skew         spread 64.1 ps, port skew
+                         42.6 ps, slew 59.0 ps at TT       38.9 ps, slew 58.1 ps at TT
+Cells                    67,493 synthesized, 62,916        67,493 synthesized, 62,916
+                         logic, 71,301 placed              logic, 71,064 placed
+Cell area                10,916.6 um2                      10,900.4 um2
+Wire                     471,838 um                        471,668 um
+Power, TT                84.93 mW                          84.96 mW
+IR drop                  0.595%                            0.434%
+Bench                    16 of 16; burst 96 / 304, drain   the same
+                         5,762 cycles
+Coverage                 lines 99.9%, branches 99.3%       the same
+Mutants                  28 of 30, 18 of 20                the same survivors
+DRC, LVS                 pass (the deck on 77 of 384       pass (the same windows)
+                         windows)
+======================== ================================= =================================
 
-An earlier whole run of the same configuration, on the database before the
-clock swap, also ended SIGNOFF PASS with the same figures but skew 76.4 ps.
-A second one, started after the swap, ended SIGNOFF FAIL on gatesim alone:
-two make runs started in parallel rebuilt the patched copy under it, and
-its ``saturation`` run found no vector file. The run above started on a
-copy checked against a fresh application of the seven patches.
+``signoff run signoff/fxc_r12.toml --release --out
+build/signoff/fxc_r12-release`` on the same database, started after the run
+above: **SIGNOFF PASS**, 29 checks passed, release bars applied and nothing
+left out; record 20 of 20 against the figures that the run above wrote,
+faults not applicable (none listed).
+
+The second layout's first sign-off, before the clock split, passed 27
+checks with setup +20.85 ps and hold +3.28 ps, and failed only the clock
+slew (section Clock slew). Of the first layout's runs, one ended SIGNOFF
+FAIL on gatesim alone: two make runs started in parallel rebuilt the
+patched copy under it, and its ``saturation`` run found no vector file. The
+copy is now synchronized by content, so that a rebuild leaves unchanged
+files as they are.
 
 ``signoff run signoff/fxc_pair_r12.toml --record`` after the block's:
-SIGNOFF OPEN, 25 checks passed, every failure under one of the four 'tool:'
-rows listed for it in signoff/pending, release 1.0's pair rows on these
-views: outer input hold -166.6 ps at SS (-136.4 ps at FF) on
-``scan_in[2]`` to ``u_west/scan_in[2]``, outer output setup -5.5 ps on
-``u_east/stream_out_data[46]``, the 227 seam nets without parasitics, and
-the point-load drop of 1.55% (VDD) and 2.02% (VSS). Bench 14 of 14, mutants
-27 of 30 and 17 of 20, 170.05 mW. ``make pair-timing`` and the flat timing
-above stand in for the timing rows, ``make check-abutment`` for the seam
-nets. ``make pair-ir`` on release 1.2's pair: grid drop 0.148% (VDD) and 0.217% (VSS) at the
-bump array; the script adds the block's drop as release 1.0's 0.56% (0.708% and 0.777%), and with
-release 1.2's 0.595% the sums are 0.743% and 0.812%, within the 1.2% budget. The pair's
+SIGNOFF OPEN, 25 checks passed, every failure under one of the four 'tool:' rows listed for
+it in signoff/pending, release 1.0's pair rows on these views (first
+layout's figures in brackets): outer input hold -156.1 ps at SS and
+-133.0 ps at FF on ``scan_in[6]`` to ``u_west/scan_in[6]`` (-166.6 and
+-136.4 ps), outer output setup -13.4 ps at SS on
+``u_east/stream_out_data[94]``, 7 of 277 endpoints (-5.5 ps), the 227 seam
+nets without parasitics, and the point-load drop of 1.55% (VDD) and 2.02%
+(VSS), as before. Bench 14 of 14, mutants 27 of 30 and 17 of 20 with the
+same survivors, 170.10 mW. A first start of this run began before the
+block's run had written its report, and its power, ir and levels checks
+stopped on the missing file; the run above started after it. ``make
+pair-timing`` and the flat timing below stand in for the timing rows,
+``make check-abutment`` for the seam nets, and ``make pair-ir`` for the
+drop: grid drop 0.148% (VDD) and 0.219% (VSS) at the bump array, which with
+release 1.2's block drop of 0.434% gives 0.582% and 0.653% (the script adds
+release 1.0's 0.56%: 0.708% and 0.779%), within the 1.2% budget. The pair's
 survivors are 15 (``u_east.lane_saturated[5]`` stuck at 0 in the flag's
 combining OR: the pair's bench has no run that clips a lane of the east
 copy, so a better test is owed), 17, 20, 93 and 98 (release 1.0's pair
@@ -196,8 +335,8 @@ survivors 17, 20, 94 and 99, of the same kinds) and 106 (the pending tail
 one cycle shorter, of the kind of release 1.0's 107: the last write still
 lands the cycle before the drain can read the word).
 
-Own checks (``make r12-routed-checks``, and ``make pair-timing`` run
-afterwards on its own because the routed checks stop at a failing line):
+Own checks (the steps of ``make r12-routed-checks`` and
+``make pair-timing``, on the final database, views and pair):
 
 ========================== ================================================ ======
 Check                      Result                                           Status
@@ -207,30 +346,26 @@ Scan shift, one copy       chains 0-7 of 1,594 or 1,595 flops, chain 8 of   pass
 Scan shift, two copies     all nine chains, either copy's clock 30 ps late  pass
 Four-state                 patched RTL and routed netlist, no unknown       pass
                            output
-Liberty against STA        every arc within 10 ps at SS, TT and FF (1.89,   pass
-                           1.36 and 1.08 ps at most)
-Clock insertion            266.1 to 340.8 ps, ports 271.0 to 340.8 ps,      pass
-                           skew 74.7 ps
-Starting utilization       54.3% against 53% +- 1                           FAIL
+Liberty against STA        every arc within 10 ps at SS, TT and FF (1.91,   pass
+                           1.37 and 1.08 ps at most)
+Clock insertion            267.2 to 336.0 ps, ports 268.4 to 336.0 ps,      pass
+                           skew 68.8 ps
+Starting utilization       53.4% against 53% +- 1                           pass
 SLVT share                 3.2% of the cells                                pass
 Stream latency             3 cycles a copy, 6 across the pair               pass
-Flat timing, func          setup +2.8 ps at SS, hold +3.7 ps at FF          pass
-Flat timing, shift         setup +1,796.7 ps, hold +11.5 ps                 pass
+Flat timing, func          setup +7.5 ps at SS, hold +3.3 ps at FF          pass
+Flat timing, shift         setup +1,785.9 ps, hold +11.8 ps                 pass
 Abutment                   227 seam pairs meet                              pass
-Pair on the views          func setup +246.7 ps at SS, hold +98.5 ps at     pass
-                           FF; shift setup +9,246.7 ps, either copy 30 ps
+Pair on the views          func setup +256.0 ps at SS, hold +84.8 ps at     pass
+                           FF; shift setup +9,256.0 ps, either copy 30 ps
                            late
-Row bench                  5,894 cycles, 5,900 with upstream beats          pass
+Row bench                  5,894 cycles, 5,900 with upstream beats (RTL,    pass
+                           run before the layouts)
 ========================== ================================================ ======
 
-The starting utilization is the floorplan's cells and SRAMs over the core,
-10,165 um2 of cells and 8,895 um2 of SRAM in 35,090 um2. Release 1.0 started
-at 53.6% with the same outline; release 1.1's flags and release 1.2's queue
-entries add the rest. The outline is fixed by abutment and the locked die
-area, so the figure stands as an unmet target of the floorplan check.
-
-The hand-off set (``make r12-handoff-set``) was built in build/handoff-r12;
-its manifest names the seven patches.
+The hand-off set (``make r12-handoff-set``) was built again from the final
+database and views in build/handoff-r12; its manifest names the seven
+patches.
 
 Mutants
 ~~~~~~~
@@ -252,15 +387,19 @@ What was not run or not checked
   release 1.0's sign-off configuration and name its build folders. Release
   1.2's configuration lists none, so its ``faults`` check is N/A; the own
   checks themselves ran on release 1.2's database and views (above).
-- ``signoff run --release`` was not run on release 1.2.
+- No ``make signoff`` of release 1.2 has run as one command from a clean
+  checkout; the stages ran one by one in this checkout.
 - LANES = 8 was not simulated; the queue search covers it.
 - A taken burst whose missing beat is in the west register in the clear's
   first cycle is cut by the clear and, as the interface states, not counted;
   no bench case checks it.
-- Found while writing the bench and not examined further: the register file
-  counts a drop one cycle after ingest judges the beat 0, so a write of
-  ``DROPS`` that lands in cycle X loses the count of a beat 0 judged in
-  X - 1. The interface does not say which wins.
+- ``DROPS`` write and a drop: the register file adds a drop one cycle after
+  ingest judges it, so a write that lands in cycle L clears the drops judged
+  up to L - 1, and a drop judged in L is counted after the write. The
+  interface's row (section Where requests meet) said that the write wins
+  over a drop in its cycle, which was false for a drop judged in L; the
+  documents' patch now gives the outcome in these cycles. The design is
+  unchanged, and no bench case checks the row.
 - The bench's landing search assumes that every register write lands the
   same number of cycles after its setup cycle, which the interface does not
   state. It measures the delay with STATUS writes and uses it for CTRL.

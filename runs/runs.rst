@@ -57,6 +57,8 @@ S2    ECO route (29)     +10.7     0           +5.6   n/a        0     10,801   
 S3    ECO sign-off (30)  +10.5     0           +5.3   n/a        0     10,801        runs/saturation-eco.rst
 S4    make signoff (31)  +10.5     0           +5.3   n/a        0     10,801        runs/release-1.1-signoff.rst
 V1    layout (32)        +31.8     0           +4.0   0          0     10,917        runs/release-1.2.rst
+V2    layout (33)        +20.9     0           +3.3   0          0     10,900        runs/release-1.2.rst
+V3    clock split (34)   +20.7     0           +3.3   n/a        0     10,900        runs/release-1.2.rst
 ===== ================== ========= =========== ====== ========== ===== ============= ==============================
 
 \(1) 52.3% of the 35,090 um2 core; those rounds did not print the area.
@@ -166,7 +168,14 @@ release 1.0 and then the ECO (runs/release-1.1-signoff.rst): the ECO's
 figures equal run 15's, and release 1.0's equal round 9's.
 \(32) Release 1.2, the patched sources laid out by the base flow (make
 r12-handoff), with the swap ECO's clock cell swaps of make r12-eco-swap;
-timing from the block's sign-off run, which ends SIGNOFF PASS.
+timing from the block's sign-off run, which ends SIGNOFF PASS. Its floorplan
+check read a starting utilization of 54.3%, outside 53% +- 1.
+\(33) Release 1.2 laid out again with the floorplan taking out the buffers
+of synthesis (53.4% at the start); timing from the block's sign-off run,
+which fails only the clock slew at four clock pins.
+\(34) The clock split ECO on V2's swapped database (make r12-eco-clock), the
+layout that is handed off; timing from the block's sign-off run, which ends
+SIGNOFF PASS.
 
 Round 5 is the placement of a clean CI run after the RTL wrote three
 constructs in a form that Icarus reads (65,542 synthesized cells); its

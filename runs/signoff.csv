@@ -32,19 +32,19 @@ fxc_pair,synth_cells,638
 fxc_pair,timed_endpoints,1595
 fxc_pair,wire_length_um,11174.6
 fxc_pair_r12,bench_stream_latency_cycles,6
-fxc_pair_r12,cell_area_um2,67.8407
+fxc_pair_r12,cell_area_um2,68.7593
 fxc_pair_r12,core_area_um2,85570.1
 fxc_pair_r12,die_area_um2,86294.9
 fxc_pair_r12,excepted_endpoints,43
 fxc_pair_r12,exceptions,12
-fxc_pair_r12,hold_slack_ns,-0.166637
+fxc_pair_r12,hold_slack_ns,-0.15607
 fxc_pair_r12,max_delays_ns,11
 fxc_pair_r12,period_ns,1
-fxc_pair_r12,power_mw,170.053
-fxc_pair_r12,setup_slack_ns,-0.005474
+fxc_pair_r12,power_mw,170.103
+fxc_pair_r12,setup_slack_ns,-0.013368
 fxc_pair_r12,synth_cells,638
 fxc_pair_r12,timed_endpoints,1595
-fxc_pair_r12,wire_length_um,11174.5
+fxc_pair_r12,wire_length_um,11171.8
 fxc_pair_saturation,bench_stream_latency_cycles,6
 fxc_pair_saturation,cell_area_um2,67.8407
 fxc_pair_saturation,core_area_um2,85570.1
@@ -63,20 +63,20 @@ fxc_r12,bench_burst_cycles,96
 fxc_r12,bench_drain_cycles,5762
 fxc_r12,bench_stream_latency_cycles,3
 fxc_r12,bench_zoom_burst_cycles,304
-fxc_r12,cell_area_um2,10916.6
+fxc_r12,cell_area_um2,10900.4
 fxc_r12,core_area_um2,35090
 fxc_r12,die_area_um2,36438.3
 fxc_r12,excepted_endpoints,3610
 fxc_r12,exceptions,14
-fxc_r12,hold_slack_ns,0.003988
+fxc_r12,hold_slack_ns,0.003268
 fxc_r12,max_delays_ns,11
 fxc_r12,period_ns,1
-fxc_r12,power_mw,84.9323
-fxc_r12,setup_slack_ns,0.031783
+fxc_r12,power_mw,84.9567
+fxc_r12,setup_slack_ns,0.020708
 fxc_r12,stream_latency_spread_cycles,0
 fxc_r12,synth_cells,67493
 fxc_r12,timed_endpoints,54314
-fxc_r12,wire_length_um,471838
+fxc_r12,wire_length_um,471668
 fxc_saturation,bench_burst_cycles,96
 fxc_saturation,bench_drain_cycles,5762
 fxc_saturation,bench_stream_latency_cycles,3

@@ -37,58 +37,70 @@ the patched sources:
 Release 1.1's four patches and three more (`eco/mend-spec.patch`,
 `eco/mend-rtl.patch`, `eco/mend-bench.patch`) make the copy; rtl/, tb/ and
 designs/ stay as release 1.0 froze them. The documents' patch also corrects
-two statements of the interface that were false of the design and closes
+three statements of the interface that were false of the design and closes
 thirteen places where a reader had to guess. The bench cases `zoom_spacing`
 and `clear_start` fail on release 1.1's RTL and pass on release 1.2's. The
-copy is laid out by the base flow and its scripts, unchanged, in
-build/flow/fxc-r12 (`make r12-handoff`, mk/release12.mk), and
-signoff/fxc_r12.toml and signoff/fxc_pair_r12.toml sign off the two levels.
-Release 1.1's ECO stage is not needed for it and stays in the tree outside
-`make signoff` and CI (mk/saturation.mk, flow/fxc/saturation/); it runs as
-committed at 700dd9e, whose `make signoff` builds releases 1.0 and 1.1.
+copy is laid out by the base flow and its scripts in build/flow/fxc-r12
+(`make r12-handoff`, mk/release12.mk), with two settings of its own: the
+floorplan takes out the buffers of synthesis, which the timing-driven
+placer would take out before it places a cell, so that the floorplan holds
+the netlist that placement starts from; and a clock split ECO after the
+swap ECO moves registers that the tree left at the far end of a long leaf
+onto a clock buffer of their own (`make eco-clock-split`), routing only
+those leaves again. signoff/fxc_r12.toml and signoff/fxc_pair_r12.toml
+sign off the two levels. Release 1.1's ECO stage is not needed for it and
+stays in the tree outside `make signoff` and CI (mk/saturation.mk,
+flow/fxc/saturation/); it runs as committed at 700dd9e, whose `make
+signoff` builds releases 1.0 and 1.1. The clock swap of four named clock
+cells that release 1.2's first layout needed (904c388, run by
+`make r12-eco-swap` at 74462b4) is not needed by this layout; the swap ECO
+keeps the option with an empty list.
 
-The layout comes from one `make handoff` with release 1.2's work folder and
-RTL, what `make r12-handoff` runs, on the RTL of commit 396beae (88 min on
-this machine, detailed route 49.9 min on twelve threads with no violation
-left), with the swap ECO of 904c388 run again on its routed database
-(`make r12-eco-swap`): the tree had left one branch of nine flops 7 ps ahead
-of the rest and the spread of clock insertion at 81.7 ps, over the 80 ps
-target, and the ECO gives that branch's four clock cells the next slower
-flavour of the same outline, which keeps every wire (runs/release-1.2.rst).
-The figures below come from the sign-off runs and own checks on that
-database at commit 5aa98f5 (runs/release-1.2.rst):
+**Release 1.2 is not signed off.** Its block sign-off ends SIGNOFF PASS,
+also under `signoff run --release`, and every own check passes, but the
+pair's sign-off is open under its four 'tool:' rows, and no `make signoff`
+of release 1.2 has run as one command from a clean checkout.
+
+The layout comes from one `make r12-handoff` on the sources of commit
+f0a5b11 with the flow settings of 6528549 (110 min on this machine,
+detailed route 63.2 min on twelve threads with no violation left, the swap
+ECO finding nothing to swap), then `make r12-eco-clock` with the clock
+split of 6528549, which moves four registers at the far ends of two clock
+leaves onto buffers of their own (runs/release-1.2.rst). The figures below
+come from the sign-off runs and own checks on that database:
 
 | Target | Limit | Release 1.2 | Run |
 |---|---|---|---|
-| core_clk setup at SS | WNS >= 0 | +31.78 ps (shift mode +1,828.3 ps) | sign-off |
-| Hold at FF | >= 0 | +3.99 ps | sign-off |
-| Cells | about 50,000 | 67,493 synthesized, 62,916 logic cells, 71,301 placed | sign-off |
-| Outline | at most 36,440 um2 | 36,438 um2, cell area 10,916.6 um2 | sign-off |
+| core_clk setup at SS | WNS >= 0 | +20.71 ps (shift mode, output setup +1,839.7 ps) | sign-off |
+| Hold at FF | >= 0 | +3.27 ps | sign-off |
+| Clock slew at clock pins, TT | 60 ps | 58.1 ps; port skew 38.9 ps at SS (50 ps) | sign-off |
+| Cells | about 50,000 | 67,493 synthesized, 62,916 logic cells, 71,064 placed | sign-off |
+| Outline | at most 36,440 um2 | 36,438 um2, cell area 10,900.4 um2 | sign-off |
+| Starting utilization | 53% +- 1 | 53.4% | own (`make check-utilization`) |
 | Burst interval, drain | 96 / 304 cycles, 6,000 cycles | 96 / 304, 5,762 | sign-off (bench, 16 of 16) |
-| Drain of a row of four | 6,000 cycles | 5,894, with upstream traffic 5,900 | `make r12-row-bench` |
+| Drain of a row of four | 6,000 cycles | 5,894, with upstream traffic 5,900 | `make r12-row-bench` (on the RTL, which the layouts leave as it is) |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.9% and 99.3%; 28 of 30, 18 of 20 | sign-off |
-| Clock insertion at SS | 350 ps, ports 250 to 350 ps, skew 80 ps | 266.1 to 340.8 ps, ports 271.0 to 340.8 ps, skew 74.7 ps | own (`make check-clock`) |
-| DRC, LVS, IR drop | clean; 0.8% | pass; 0.595% | sign-off |
-| Power | recorded | 84.93 mW at TT on the bench workload | sign-off |
-| Starting utilization | 53% | 54.3%, unmet: the outline is fixed and the design grew by release 1.1's flags and release 1.2's queue | own (`make check-utilization`) |
-| Liberty views | within 10 ps of the block's STA | 1.89 ps at SS, 1.36 at TT, 1.08 at FF | own (`make check-liberty`) |
+| Clock insertion at SS | 350 ps, ports 250 to 350 ps, skew 80 ps | 267.2 to 336.0 ps, ports 268.4 to 336.0 ps, skew 68.8 ps | own (`make check-clock`) |
+| DRC, LVS, IR drop | clean; 0.8% | pass; 0.434% | sign-off |
+| Power | recorded | 84.96 mW at TT on the bench workload | sign-off |
+| Liberty views | within 10 ps of the block's STA | 1.91 ps at SS, 1.37 at TT, 1.08 at FF | own (`make check-liberty`) |
 | Scan, one copy and two copies either clock 30 ps late | every chain shifts | all nine chains | own (`make scan-sim`, `make scan-sim-pair`) |
-| Pair, flat timing with either copy 30 ps early | setup and hold at SS and FF | func: setup +2.8 ps, hold +3.7 ps; shift: setup +1,796.7 ps, hold +11.5 ps | own (`make flat-timing`) |
-| Pair on the Liberty views, either copy 30 ps late | setup and hold between the copies | func: setup +246.7 ps, hold +98.5 ps; shift: setup +9,246.7 ps | own (`make pair-timing`) |
+| Pair, flat timing with either copy 30 ps early | setup and hold at SS and FF | func: setup +7.5 ps, hold +3.3 ps; shift: setup +1,785.9 ps, hold +11.8 ps | own (`make flat-timing`) |
+| Pair on the Liberty views, either copy 30 ps late | setup and hold between the copies | func: setup +256.0 ps, hold +84.8 ps; shift: setup +9,256.0 ps | own (`make pair-timing`) |
 
-- `fxc_r12`: **SIGNOFF PASS** with 28 checks passed (`signoff run signoff/fxc_r12.toml --record`);
-  the own checks pass on its database except the starting utilization
-  above. The planted faults of the own checks are part of release 1.0's
-  configuration and were not planted here.
-- `fxc_pair_r12`: SIGNOFF OPEN with 25 checks passed, every failure under one of its four
-  'tool:' rows, release 1.0's pair rows on these views (hold -166.6 ps,
-  output setup -5.5 ps, 227 seam nets, 1.55% and 2.02%); flat timing,
-  `make pair-timing`, `make check-abutment` and `make pair-ir` stand in
-  (grid drop 0.148% and 0.217%, with release 1.2's block drop of 0.595%
-  0.74% and 0.81% against the 1.2% budget).
-- `signoff run --release` was not run on release 1.2, and `make signoff`
-  (which now builds release 1.2) has not run as one command from a clean
-  checkout: the stages above ran one by one in this checkout.
+- `fxc_r12`: **SIGNOFF PASS** with 28 checks passed (`signoff run
+  signoff/fxc_r12.toml --record`), and **SIGNOFF PASS** with 29 under
+  `--release` (record 20 of 20, nothing left out). The planted faults of the
+  own checks are part of release 1.0's configuration and were not planted
+  here.
+- `fxc_pair_r12`: SIGNOFF OPEN with 25 checks passed, every failure under
+  one of its four 'tool:' rows, release 1.0's pair rows on these views
+  (hold -156.1 ps, output setup -13.4 ps, 227 seam nets, 1.55% and 2.02%);
+  flat timing, `make pair-timing`, `make check-abutment` and `make pair-ir`
+  stand in (grid drop 0.148% and 0.219%, with release 1.2's block drop of
+  0.434% 0.58% and 0.65% against the 1.2% budget).
+- `make signoff` (which builds release 1.2) has not run as one command from
+  a clean checkout: the stages above ran one by one in this checkout.
 
 ## Release 1.0
 
@@ -267,18 +279,17 @@ fourteen steps, release 1.1's patched copy included, at 5bbedb4, and 16
 minutes for fifteen steps on an idle machine at 12fde59 (runs/ci.rst).
 
 Release 1.2 is closed as far as section Release 1.2 states: both mends,
-their bench cases, the queue depth check, the documents, the new layout and
-the block's sign-off (SIGNOFF PASS).
+their bench cases, the queue depth check, the documents, the new layout at
+the starting utilization target, and the block's sign-off (SIGNOFF PASS).
+It is not signed off.
 
 Open (sign-off items also in signoff/pending):
-- Release 1.2: the pair is open only under its 'tool:' rows; the starting
-  utilization is 54.3% against 53% (the floorplan check fails; the outline
-  is fixed); no `signoff run --release` and no clean-checkout `make
-  signoff` of release 1.2 has run; the own checks' planted faults are part
-  of release 1.0's configuration only; the pair's surviving mutant 15 (a
-  lane clip in the east copy) still needs a test; the other survivors and
-  items that the run record lists (runs/release-1.2.rst, sections Mutants
-  and What was not run or not checked).
+- Release 1.2 is not signed off: the pair is open only under its 'tool:'
+  rows; no clean-checkout `make signoff` of release 1.2 has run; the own checks' planted faults are part of release
+  1.0's configuration only; the pair's surviving mutant 15 (a lane clip in
+  the east copy) still needs a test; the other survivors and items that the
+  run record lists (runs/release-1.2.rst, sections Mutants and What was not
+  run or not checked).
 - Release 1.1: `fxc_saturation` is signed off (release runs SIGNOFF PASS,
   in the working checkout and in a clean clone through one `make signoff`
   of both releases); its pair is open only under its 'tool:' rows
@@ -347,6 +358,7 @@ read_slang, Verilator 5, Icarus Verilog, Python 3 with NumPy, and pytest
 | `make sat-images`, `make sat-router-probe` | the routed ECO block's picture and a map of its new cells (runs/); the router probe on the flow's example design (flow/fxc/saturation/probe) |
 | `make sat-finish`, `make sat-views`, `make sat-pair-flow`, `make sat-routed-checks`, `make sat-handoff-set` | the swap ECO and finishing of the ECO database, its views, the pair on them, the own checks and the hand-off set of release 1.1 |
 | `make r12-tree`, `make r12-vectors`, `make r12-queue`, `make r12-row-bench` | release 1.2's patched copy in build/r12/tree with design files in build/r12; its vectors and model tests; the update queue's depth against every arrival pattern of the scheduler (and the old depth failing); the row bench on the copy |
-| `make r12-handoff`, `make r12-eco-swap`, `make r12-views`, `make r12-pair-flow`, `make r12-routed-checks`, `make r12-handoff-set`, `make signoff-r12`, `make signoff-r12-pair` | release 1.2: the base flow on the patched copy in build/flow/fxc-r12 with its swap ECO, the ECO alone, the views, the pair on them, the own checks, the hand-off set, and the two levels' sign-offs (mk/release12.mk) |
+| `make r12-handoff`, `make r12-eco-swap`, `make r12-eco-clock`, `make r12-views`, `make r12-pair-flow`, `make r12-routed-checks`, `make r12-handoff-set`, `make signoff-r12`, `make signoff-r12-pair` | release 1.2: the base flow on the patched copy in build/flow/fxc-r12 with its swap and clock split ECOs, the two ECOs alone, the clock split alone, the views, the pair on them, the own checks, the hand-off set, and the two levels' sign-offs (mk/release12.mk) |
+| `make eco-clock-split` | moves each group of registers in `FXC_CLOCK_SPLIT` off its clock leaf onto a buffer of its own on the swapped database, routes those leaves again and replaces the variant's database |
 | `make signoff` | release 1.2 from a clean checkout: `make r12-handoff`, then its views and the pair's flow, then side by side the block's and the pair's sign-off with `--record`, every own check and the hand-off set |
 | `make signoff-base` | release 1.0 in the same way, with the own checks' faults planted in the block's sign-off; release 1.1's ECO chain (`make sat-signoff` after `make handoff`) runs as `make signoff` ran it at 700dd9e |
