@@ -128,7 +128,7 @@ and fails on a chain without one.
 Later dry runs
 --------------
 
-Six more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
+Seven more dry runs of ``.ci/run`` on fresh clones, with an empty HOME, passed
 every step, the first three with a flow run and sign-off runs of other work on the
 machine at the same time (at 44b802b, a detailed route on twelve threads):
 
@@ -141,6 +141,7 @@ b8651c7   12    12 pass  1,373 s     flow_place 1,296 s, then fxc early
 6b84b9f   12    12 pass  2,044 s     flow_place 1,912 s, then fxc early
 5bbedb4   14    14 pass  1,830 s     flow_place 1,713 s, then fxc early
 12fde59   15    15 pass  950 s       flow_place 890 s, then fxc early
+6759296   16    16 pass  1,032 s     flow_place 964 s, then fxc early
 ========= ===== ======== =========== ====================================
 
 The dry run at 6b84b9f, the commit of release 1.0, ran alone on the machine
@@ -159,6 +160,13 @@ threads, on the machine of round 9.
 From 37a4e55 on, a fifteenth step (``wire_diff``, under a second) runs the
 ECO's wire sorter on the small DEFs of tests/cases/wire_diff. The dry run
 at 12fde59 ran alone on this machine, after the ECO's runs had ended.
+
+From b8da09c on, the fifth lane runs release 1.2's copy (``r12_vectors``,
+``update_queue``, ``signoff_r12_function``) in place of release 1.1's, and
+from 6528549 on ``.ci/run`` also installs rsync and patch, which
+``make r12-tree`` uses. The dry run at 6759296 ran alone on this machine,
+with HOME empty and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in the
+environment.
 
 Not checked
 -----------

@@ -275,8 +275,9 @@ both modes with either copy 30 ps early or late. CI runs its independent
 steps side by side: 21 to 28 minutes for twelve steps on a loaded machine
 at commits b8651c7, 5fe8f3b and 44b802b, 34 minutes on the slower
 machine of round 9 at 6b84b9f, the commit of release 1.0, and 31 minutes for
-fourteen steps, release 1.1's patched copy included, at 5bbedb4, and 16
-minutes for fifteen steps on an idle machine at 12fde59 (runs/ci.rst).
+fourteen steps, release 1.1's patched copy included, at 5bbedb4, 16
+minutes for fifteen steps on an idle machine at 12fde59, and 17 minutes for
+sixteen steps, release 1.2's copy included, at 6759296 (runs/ci.rst).
 
 Release 1.2 is closed as far as section Release 1.2 states: both mends,
 their bench cases, the queue depth check, the documents, the new layout at
